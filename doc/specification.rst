@@ -1,0 +1,792 @@
+Palletjack-DIR specification
+============================
+
+Palletjack-DIR is the page ownership directory of a CXL memory-pooling switch. For each
+page of its half of the pooled address space it records which of 16 hosts share the
+page, or which one host owns it. Before a page is given to a request that conflicts with
+its present holders, the directory snoops those holders and waits for their answers. The
+switch contains two of these subsystems, one for each half of the pooled space.
+
+Requests arrive from the host-port cluster on two channels at the east edge, and each
+request is answered by one completion on the channel that it came in on. Snoops and
+their responses use a separate credit channel pair on the same edge. The memory
+controllers' 528-bit read-return bus passes through from west to east, and the register
+ring enters and leaves at the west edge. The ports, word formats, registers and ordering
+rules are given in the interface guide (Palletjack-DIR interface). This specification
+describes how the design meets them in ASAP7 at 1.0 GHz.
+
+Levels and units
+----------------
+
+The subsystem is a top level that holds four hardened instances of one directory slice.
+The top owns the channels, the transaction table, the replay queue, the snoop engine, the
+passing bus and the ring stop. Each slice holds 256 sets of 8 ways (2,048 pages) and
+carries out the lookups for the pages whose bits 1:0 select it. Trial synthesis may set
+the ways parameter between 6 and 8. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - top level
+     - ``pgdir_top``
+   * - slice level
+     - ``pgdir_slice``
+   * - slice instances
+     - ``u_slice_nw``, ``u_slice_ne`` (R0), ``u_slice_sw``, ``u_slice_se`` (MX)
+   * - core clock
+     - ``clk``, 1.0 ns, at both levels
+   * - ring clock
+     - ``ring_clk``, 4.0 ns, top only, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
+   * - modes
+     - ``func``, and ``shift`` with every clock at 10 ns
+   * - ECO configurations
+     - ``pgdir_slice-eco`` and ``pgdir_top-eco``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Level
+     - Unit
+     - Contents
+   * - top
+     - ingress
+     - input registers and format check of both channels
+   * - top
+     - transaction table
+     - set match, entry states, free list, payload arrays, response counts
+   * - top
+     - replay queue
+     - parking FIFO, waiting keys, head re-match
+   * - top
+     - dispatch
+     - per-slice credits, lookup registers, response registers
+   * - top
+     - back-invalidation
+     - snoop issue on credits, response counting, end of recall
+   * - top
+     - completion
+     - completion scheduling onto the two channels
+   * - top
+     - passing bus
+     - three register stages for the 528-bit bus
+   * - top
+     - ring stop
+     - ``ring_clk`` node and the asynchronous FIFOs to and from the core
+   * - top
+     - register node
+     - core-side register chain, top configuration and status
+   * - slice
+     - front end
+     - input queue, credits, read and write slots, clearing after reset
+   * - slice
+     - tag path
+     - four tag arrays, eight SEC-DED decoders, eight-way tag compare
+   * - slice
+     - sharer path
+     - sharer array, popcounts, victim choice, LFSR
+   * - slice
+     - update
+     - new way contents, eight encoders, write data, response
+   * - slice
+     - register node
+     - error counters and log, LFSR seed, error injection
+   * - both
+     - wrappers
+     - SRAMs, clock gate, synchronizer, reset synchronizer
+
+Directory state
+---------------
+
+A page selects its slice by bits 1:0 and its set by bits 9:2, and bits 29:10 are the tag
+kept in the way. Each way is one 32-bit word: tag (20 bits), state (2 bits: invalid,
+shared, owned and one illegal code), owner (4 bits) and six SEC-DED check bits. A
+256x64 tag array holds two ways of every set, so the four tag arrays hold the eight
+ways. The 256x128 sharer array holds the eight 16-bit sharer vectors of a set. It has no
+spare width and therefore no check bits.
+
+Two rules hold for a valid way. An owned way lists only its owner as sharer, and a valid
+way has at least one sharer. The effect of each opcode on the directory, the snoops it
+needs, the victim rule in a full set and the LFSR are given in the interface guide
+(Palletjack-DIR interface, section Requests). A lookup always writes the whole set back
+to all five arrays, so the arrays need no write mask.
+
+A lookup that needs snoops changes the way at once. On a recall the slice writes the new
+page into the victim's way in its write slot and returns the victim's sharers and tag,
+and the top grants the new page only after each sharer has answered. An invalidation or
+a downgrade likewise writes the final contents of the way at once. No other lookup can
+see the set in the meantime, because the set stays locked in the transaction table until
+the completion has been accepted.
+
+A lookup that finds an uncorrectable error in any way of its set completes with
+``ECC_ERROR`` and does not write the set. A correctable error is corrected in flight and
+written back with the set. The slice counts both and keeps the last failing set and way.
+
+Transaction table and replay
+----------------------------
+
+Each accepted request holds one of the 32 transaction entries. The entry is taken when
+the request is matched, and it is freed only when its completion is accepted at the
+completion port (valid and ready both high). Each entry keeps its slice and set (page
+bits 9:0) in flops, and a request whose slice and set match a live entry cannot take an
+entry, so at most one transaction is live in any set. This lock covers the new page, the
+victim and the other pages of the set. It is the reason the slice needs no set interlock
+or bypass.
+
+The match sees all entries allocated in earlier cycles, including the one chosen in the
+cycle before. Channel 1's request is also compared with channel 0's in the same cycle,
+and when both are for one set, channel 0's request goes first and channel 1's waits
+behind it. Freeing the entry at acceptance, and not when the last snoop is answered,
+keeps a completion that waits for ``cplN_ready`` ahead of any later snoop for its set.
+Without it, a host that has not yet received its grant can be snooped for the page,
+answer that it holds nothing, and become a second owner once its grant arrives.
+
+A request that must wait is parked in the replay queue, a 64-entry FIFO held in the two
+64x64 arrays. It is parked when its set matches a live entry, or when its slice and set
+equal those of a request that is already waiting, so a waiting request is not overtaken
+in its set. The 10-bit slice and set key of each waiting request is kept in flops, and
+each new request is compared with all 64 keys. The head of the queue is matched again in
+each cycle and issues when no live entry holds its set and an entry is free. A request
+for a set with no live or waiting transaction does not park, so one slow snoop holds
+back only the requests of its set and those queued behind them.
+
+The replay head, channel 0 and channel 1 take turns in rotation whenever more than one
+of them wants the match port or a free entry, so no source starves while the table is
+full. When the replay queue is full, a request that must wait stays at its channel's
+input and its ``reqN_ready`` falls.
+
+The payload arrays (two 32x46) keep the request fields that the completion and the
+snoops need: tag, host, opcode and page bits 30:10. An entry allocated from channel 0
+keeps them in array 0 at its entry number and one from channel 1 in array 1, and the
+completion is sent on that channel, so each array sees at most one write and one read in
+a cycle. The 5-bit entry number travels with the lookup to the slice and back, and the
+payload read is started from it as the response arrives.
+
+Snoop engine and credits
+------------------------
+
+The back-invalidation unit sends at most one 64-bit snoop per cycle, and only while it
+holds a credit. Its credit count is reset to 8, the depth of the cluster's snoop buffer,
+and gains one for each ``snp_credit`` pulse. Entries with snoops still to send take
+turns. Each 32-bit response names its entry, and the unit counts responses per entry. A
+transaction with snoops is ready to complete after its last response. Its completion
+then leaves like any other and frees the entry when it is accepted.
+
+Response counts, the sharers still to snoop and the victim tag are kept in flops, not in
+a 1R1W array. Responses for one entry can arrive in consecutive cycles, and an array read
+at the same edge as the previous write returns the old count, so an array-based count
+would lose responses and leave the set locked.
+
+Slice pipeline
+--------------
+
+Each slice port is registered inside the slice, and the top registers its side of each
+port too, so each crossing of the boundary takes a whole cycle. The cycle table assumes
+an idle slice, a free entry and a ready completion channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - top
+     - request captured in the east input register
+   * - 1
+     - top
+     - format check, set match against 32 entries, free entry chosen
+   * - 2
+     - top
+     - entry written, lookup registered toward its slice
+   * - 3
+     - boundary
+     - wire into the slice, captured in the slice input register
+   * - 4
+     - slice
+     - read slot granted, address to all five arrays
+   * - 5
+     - slice
+     - array outputs captured, ECC syndromes, sharer popcounts
+   * - 6
+     - slice
+     - correction, eight-way tag compare
+   * - 7
+     - slice
+     - hit, victim, new way contents, check bits
+   * - 8
+     - slice
+     - response registered toward the top
+   * - 9
+     - boundary
+     - wire into the top, captured in the response register. The slice writes the set.
+   * - 10
+     - top
+     - completion formed and registered at the output, valid at the pin in cycle 11
+
+Two paths in the slice run against the macros. The tag read runs through syndrome and
+correction into the eight-way compare, and the sharer read runs through the popcounts
+into victim choice. The SRAM read into the syndrome stage takes about 0.55 ns of the
+0.97 ns left after uncertainty.
+
+Read and write slots
+~~~~~~~~~~~~~~~~~~~~
+
+The tag and sharer arrays are single-port, so each lookup needs two array cycles: a read
+slot in its cycle 4 and a write slot five cycles later. The front end starts reads by one
+rule. With no write pending, a read can start in any cycle. While a write is pending, a
+read starts only an even number of cycles after the previous read. Reads made while
+writes are pending therefore share one parity, and each write falls an odd five cycles
+after its read, so the rule also keeps a read out of each cycle in which a write is due
+and out of the cycle after another read.
+
+The parity rule is needed because the weaker rule (no read while a write is due, and no
+read in the cycle after a read) can lock a busy slice at one lookup every three cycles.
+Take an idle slice that reads in cycle 0, so its write is due in cycle 5, and a second
+lookup ready to read in cycle 3, after which lookups arrive every two cycles. Under the
+weaker rule cycle 4 is barred by the read in 3 and cycle 5 by the write, so the reads
+fall in cycles 6, 9, 12 and so on, and four such slices give 1.33 lookups per cycle.
+Under the parity rule the second lookup reads in cycle 4, and the slice then reads in
+even cycles and writes in odd ones. An idle slice still reads in the cycle after capture
+whatever the parity, which keeps the idle latency at 11 cycles.
+
+Input queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice holds a three-entry input queue and returns one ``lkp_credit`` pulse for each
+lookup that leaves it. The top sends a lookup to a slice only while it holds a credit
+for that slice. The credit loop is six cycles long: the top's lookup register, the wire
+into the slice input register, the read slot that frees the queue entry, the credit flop
+at the slice output, the wire into the top's credit register and the update of the
+count. At one lookup every two cycles the slice must have 6 / 2 = 3 credits in flight,
+which sets the queue depth.
+
+After reset the slice clears its 256 sets in 256 write slots and only then sends its
+first three credits. The top's count for each slice starts at zero.
+
+Latency and throughput
+----------------------
+
+A lookup that needs no snoop spends three cycles in the top before the boundary, one
+cycle crossing it, five in the slice, one crossing back and one forming the completion.
+Its completion is therefore valid at the pin 3 + 1 + 5 + 1 + 1 = 11 cycles after the
+request was at the pin. A lookup that needs a snoop (recall, invalidation or downgrade)
+waits for the hosts and is outside the latency target.
+
+Each lookup uses one read and one write slot of single-port arrays, so a slice takes at
+most one lookup every two cycles, and four slices take two lookups per cycle. That
+equals the two request channels at one request each per cycle. The rate is reached when
+the two channels rotate through the slices over consecutive pages, because each slice
+then receives one lookup every two cycles. With random pages some lookups meet a locked
+set and are parked, and the slices receive uneven bursts, so the rate is lower.
+
+At two lookups per cycle the table must hold the lookups in flight. An entry is taken in
+cycle 1 and is free again after its completion is accepted at the end of cycle 11, so it
+is live for 11 cycles, and 2 x 11 = 22 of the 32 entries are in use. The 10 spare
+entries absorb about five cycles of extra delay per lookup (a wait for a read slot, or a
+completion that waits for its channel) before the table limits the rate.
+
+Memories
+--------
+
+The design uses 24 macros, each behind a wrapper of its type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 20 12
+
+   * - Contents
+     - Macro
+     - Size (um)
+     - Count
+     - Level
+   * - tag, state and owner, two ways a word
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4 per slice, 16
+     - slice
+   * - sharer vectors
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1 per slice, 4
+     - slice
+   * - transaction payload
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 2
+     - top
+   * - replay queue
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - top
+
+The kit's behavioural models of the two register files do not have the ports of their
+LEF, so the project keeps its own models of them. All four macro types have only a
+typical timing view. The timer derates them by 10% at each corner, and each timing
+figure on a path through a macro is an estimate.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is derived from the planned size and is set again from the first
+synthesis. The figures below are the first estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macro area
+     - 4 x 16.72 x 42.0 + 16.72 x 84.0
+     - 4,213 um2
+   * - cell area
+     - 24,000 cells at about 0.13 um2
+     - 3,200 um2 (estimate)
+   * - core area at 52% utilization
+     - (3,200 + 4,213) / 0.52
+     - 14,256 um2
+   * - outline
+     - first estimate
+     - 126 x 113 um (14,238 um2)
+   * - macro column height
+     - 2 x 42.0
+     - 84 um
+   * - band along the spine edge
+     - 113 - 84
+     - 29 um
+   * - bay between two macro columns
+     - (126 - 3 x 16.72) / 2
+     - 37.9 um
+   * - pins on the 126 um spine edge
+     - slice ports
+     - 127
+
+In the slice's own frame the spine edge is the south edge. The macros form a U that is
+open toward it and flush with the north edge. Two tag arrays stand in a column on the
+west edge (MY, pins facing east), two on the east edge (R0, pins facing west), and the
+sharer array stands at the middle of the north edge (R0, pins facing west). The decoders
+and the compare are placed beside the tag pins, and victim choice beside the sharer pins
+in the western bay. The update logic and the port registers fill the 29 um band along
+the spine edge. Each macro keeps a halo for pin access and well taps.
+
+All slice pins lie on the south edge, in the order of the slice port table in the
+interface guide (Palletjack-DIR interface, section Slice ports). The clock pin sits at
+the same place on every slice.
+
+Top
+~~~
+
+``u_slice_nw`` and ``u_slice_ne`` are placed R0 against the north edge of the die, and
+``u_slice_sw`` and ``u_slice_se`` are placed MX against the south edge. Mirroring about
+the x axis keeps the x position of each pin, so one pin order serves both rows and each
+north slice's pins face the same pins of the south slice across the spine. The spine
+holds the top's logic and its four arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - plain channel between two slices
+     - at most 10 um
+     - 8 um
+   * - die width
+     - 2 x 126 + 8
+     - 260 um
+   * - spine height
+     - from the crossing tracks below
+     - 60 um
+   * - die height
+     - 2 x 113 + 60
+     - 286 um
+   * - tallest top macro
+     - ``fakeregfile_64x64``
+     - 28 um
+
+The spine height comes from the tracks that cross the middle of the spine from west to
+east. The lookup and response buses of the two west slices cross it because the
+transaction table sits at the east end, and the register and scan chains cross it twice
+because they run through ``u_slice_nw``, ``u_slice_ne``, ``u_slice_se`` and
+``u_slice_sw`` and back to the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Signals across the middle of the spine
+     - Bits
+   * - passing bus
+     - 528
+   * - lookup and response of ``u_slice_nw`` and ``u_slice_sw`` (2 x 90)
+     - 180
+   * - register chain from ``u_slice_nw`` to ``u_slice_ne`` and from ``u_slice_se`` to
+       ``u_slice_sw`` (2 x 9)
+     - 18
+   * - scan chains in the same order (2 x 8), ``scan_en`` and reset to the east slices
+     - 18
+   * - total
+     - 744
+
+The horizontal layers of the spine are M2, M4 and M6, and M2 is left to the spine's
+cells. M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per micron,
+or 21.9 at 60% use, so the crossing bits need 744 / 21.9 = 34 um. At 60 um the spine has
+about 2,190 M4 and M6 tracks, of which the crossing bits take 34%, and the rest serves
+the spine's own logic. The first global route of the top must show no overflow at this
+height before anything else is changed.
+
+All top pins lie on the west and east edges within the spine, where M4 and M6 give about
+2,190 pin positions on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 75 15
+
+   * - Edge
+     - Pins
+     - Count
+   * - east
+     - requests (2 x 98), completions (2 x 66), snoops (66), responses (33), passing bus
+       out (529)
+     - 956
+   * - west
+     - passing bus in (529), ring (18), scan (17), clocks and resets (4)
+     - 568
+
+The passing bus keeps one bit order on both edges, and its three stages stand at the west
+end, the middle and the east end of the spine. Ingress, completion and snoop logic lie at
+the east end. The transaction table and its arrays lie between the pin groups of the two
+east slices. Dispatch and response registers sit at each slice's pin group. The ring
+stop and the scan ports lie at the west end.
+
+Slices route on M1 to M6. The top routes signals on M1 to M7 and crosses the slices on
+M7 only. M8 and M9 carry power alone.
+
+Clocking
+--------
+
+``clk`` enters at the west edge on the spine's centre line. A trunk with double width and
+spacing runs east along the spine and taps the clock pin of each slice. Because the pin
+sits at the same place on all four slices, the taps of a north and south pair coincide.
+The top's registers are balanced to the slices' insertion delay, so the registers on the
+two sides of the boundary are clocked within 30 ps of each other. SRAM clock pins hang
+on the register tree. ``ring_clk`` has a small tree in the ring stop at the west end.
+
+Clock gates sit behind the clock gate wrapper, and ``scan_en`` drives their test enable,
+so each gated clock runs during scan shift. In ``shift`` both clocks run at 10 ns from
+the tester and are timed as related clocks.
+
+The only crossings between ``clk`` and ``ring_clk`` are the two asynchronous FIFOs of the
+ring stop and the reset handshake between their sides, all through two-stage
+synchronizers.
+
+Resets
+------
+
+Each reset is synchronized in its own domain and used synchronously, because the ASAP7
+scan flops have no asynchronous reset. The synchronizer is built from flops with an
+asynchronous reset, so assertion takes effect at once and only release waits for the
+clock. The slice's ``rst_n`` is the top's synchronized core reset, registered once more
+inside the slice before it fans out. While a domain is in reset, no port accepts a
+transfer for the logic behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Reset
+     - Effect
+     - Minimum low time
+   * - ``rst_n``
+     - Clears the directory, the transaction table, the replay queue, the snoop credits
+       (to 8), the top and slice registers and the core side of the ring stop.
+     - 32 ``clk`` cycles and 8 ``ring_clk`` cycles
+   * - ``ring_rst_n``
+     - Clears the ring side of the ring stop. The directory and its registers keep their
+       contents.
+     - 8 ``ring_clk`` cycles and 32 ``clk`` cycles
+
+A reset of either domain also clears both FIFOs of the ring stop through a handshake. A
+pointer and a clear request are separate asynchronous signals, so the far side could
+otherwise see a new pointer one edge before the clear, take the FIFO for not empty and
+pass on a stale byte. The handshake runs in four steps:
+
+1. The domain in reset stops its reads and writes and asks the far side to stop.
+2. The far side stops and acknowledges through a synchronizer.
+3. Both sides clear their pointers.
+4. Both sides are released after both are clear, including each side's synchronized
+   copy of the other's pointer.
+
+The minimum length covers this handshake. With two-stage synchronizers, the stop request
+into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgment into
+``clk`` up to three ``clk`` edges (3 ns), the stop and the clear one ``clk`` edge each
+(2 ns), and the ring side's copy of the cleared core pointers up to three more
+``ring_clk`` edges (12 ns). That is about 29 ns in the worst case, against the 32 ns of 8
+``ring_clk`` or 32 ``clk`` cycles. A ring reset alone takes the same path with the roles
+exchanged and is shorter. The reset must meet both counts. At the nominal periods they
+are the same 32 ns, and when both clocks run at 10 ns in ``shift`` the 32 ``clk`` cycles
+cover the handshake. The reset distribution inside the core (the synchronizer, the
+slice's register and the first synchronous edge) needs about four ``clk`` edges.
+
+After ``rst_n`` is released, ``req0_ready`` and ``req1_ready`` stay low until every slice
+has cleared its arrays (about 260 cycles).
+
+The ring stop collects each frame whole, in both directions, before it passes it on. The
+core-side chain carries a frame as six bytes on consecutive cycles with idle cycles
+between frames, and a register node drops a partial frame when it sees an idle cycle.
+After either reset the ring stop drops each frame in progress, and the configuration
+master must send the request again. A write that reached its node before the reset has
+taken effect although its response is lost. During a core reset the ring side keeps
+forwarding frames for other ring stops and drops request frames for this one.
+
+The partners on the east edge are in the core reset domain and reset with ``rst_n``, so
+the request, completion, snoop and response channels start empty together and the
+cluster's snoop buffer matches the credit count of 8. The passing-bus stages take no
+reset, so the bus keeps running through a core reset.
+
+Scan
+----
+
+Each slice has eight scan chains and the top has eight of its own. Top chain i continues
+through chain i of ``u_slice_nw``, ``u_slice_ne``, ``u_slice_se`` and ``u_slice_sw`` to
+``scan_out[i]``. A lockup latch is placed at each boundary between the top and a slice,
+and at each change between ``clk`` and ``ring_clk`` flops in a top chain. Scan shift runs
+at 10 ns (100 MHz).
+
+Power
+-----
+
+Each slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The M5
+straps cross the macros and reach their M4 supply pins. The top adds M7 straps over the
+whole die, joined to the slices' M6 pins, and an M8 and M9 mesh fed from bumps on M9,
+with each rail on a 40 um grid.
+
+The static drop limit of 2% per rail is shared between the levels, because their drops
+add along the path from bump to cell. The slice takes 0.5%, since its grid is short and
+dense, and the top takes 1.5%, since it carries the current of all four slices across
+the mesh. The analysis uses the following macro powers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 3 mW
+     - 16
+     - 48 mW (12 mW per slice)
+   * - ``fakeram_256x128``
+     - 5 mW
+     - 4
+     - 20 mW (5 mW per slice)
+   * - ``fakeregfile_32x46``
+     - 2 mW
+     - 2
+     - 4 mW
+   * - ``fakeregfile_64x64``
+     - 2 mW
+     - 2
+     - 4 mW
+
+Timing targets and port budgets
+-------------------------------
+
+Setup is timed at SS, 0.63 V and 100 C with 5% OCV and 30 ps uncertainty, with scan
+flops and clock gates in place. Hold is timed at SS and FF with 8 ps uncertainty. At most
+32% of the cells at each level are SLVT. Cells are chosen LVT first, then RVT and SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Budget
+     - Target
+     - Level
+   * - cells
+     - 24,000 planned, 48,000 at most
+     - slice
+   * - cells
+     - 16,000 planned, 32,000 at most
+     - top
+   * - utilization
+     - 52% at the first floorplan
+     - slice
+   * - static drop
+     - 0.5% slice, 1.5% top
+     - both
+   * - latency of a lookup with no snoop
+     - 11 cycles at most, pin to pin, idle subsystem
+     - top
+   * - throughput under the rotating interleave
+     - 1,995 lookups per 1,000 cycles at least
+     - top
+
+The top's external delays are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 20 20
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget
+   * - requests (``req0_*``, ``req1_*``)
+     - east
+     - ``clk``
+     - 500 ps
+   * - completions (``cpl0_*``, ``cpl1_*``)
+     - east
+     - ``clk``
+     - 500 ps
+   * - snoops and responses (``snp_*``)
+     - east
+     - ``clk``
+     - 450 ps
+   * - passing bus in (``pass_in_*``)
+     - west
+     - ``clk``
+     - 400 ps
+   * - passing bus out (``pass_out_*``)
+     - east
+     - ``clk``
+     - 400 ps
+   * - register ring (``ring_in_*``, ``ring_out_*``)
+     - west
+     - ``ring_clk``
+     - 1.6 ns
+   * - scan (``scan_in``, ``scan_out``)
+     - west
+     - both, in ``shift``
+     - 5 ns
+
+At the slice boundary, the path inside the slice from an input pin to its first register,
+and from its last register to an output pin, must fit in 400 ps. The slice's
+constraints express this as an external delay of 600 ps on each port. The top keeps
+1,000 - 400 - 30 - 30 = 540 ps for its register and the wire to the slice pin, after the
+30 ps setup uncertainty and the 30 ps boundary skew. The register chain is registered in
+the top between every two slices, so no path runs from one slice straight into another.
+
+Late change
+-----------
+
+After the first sign-off the victim rule changes. In a full set, a way whose sharer vector
+lists the requesting host is chosen as that request's victim only when all ways of the
+set list it. Among the remaining ways the fewest sharers and the LFSR decide as before.
+
+The change is made as an ECO on the routed slice, with outline and pins unchanged, and is
+closed in all four placed contexts and flat. The frozen RTL and scripts stay as they
+are, and the RTL change is kept as a patch that the build applies to a copy. The decoded
+host is already present at the victim stage for the sharer update. Each way needs the AND
+of its sharer vector with the decoded host and an OR of the 16 results (about 31 gates),
+so eight ways need about 250 gates, and the mask and the test of all ways add a few tens.
+About 300 spare gates and a few spare flops are therefore placed beside the sharer
+array's pins, tied off and fixed, and the victim logic is kept there.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The protocol of the
+table, the replay queue and the snoops is model-checked in Murphi before its RTL is
+written, in two models that ``make model`` runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Contents
+   * - ``pgdir_messages``
+     - Requests, completions held by ``cplN_ready``, snoops, responses and credits as
+       messages. A message that a state does not expect is an error.
+   * - ``pgdir_pipeline``
+     - The top and slice pipeline cycle by cycle, with the table, the waiting keys, the
+       replay queue, the read and write slots and only the stalls stated here.
+
+Both models check single ownership, the sharer rules, order within a set and freedom
+from deadlock, at the smallest size at which requests collide. The message model has
+three hosts with one request outstanding each, two table entries, two replay positions
+and two snoop credits. Pages 0 and 1 share a set of one way, so two acquires of that set
+always recall, and page 2 is alone in a second set. Each lookup is atomic at the slice in
+this model, and the cluster hands a completion to its host some time after accepting it.
+The timing of the top and slice, the slice credits, format and ECC errors, the full table
+and the rotation are left to the pipeline model. Neither model covers the register
+ring, the passing bus or the real field widths. Each counterexample becomes a directed case.
+
+The self-checking testbench drives the top and keeps its own model of the directory. It
+accepts any victim that the rule allows among tied ways and learns the choice from the
+recall snoops, and it checks tag, host and status on every completion. Each run reports
+its progress as it goes and prints its figures as ``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - The two channels rotating through the slices over consecutive pages for at least
+       4,000 steady cycles (``lookups_per_kcycle``, held to the throughput target). Then
+       one slice with reads starting in cycles 0 and 3 and then every two cycles
+       (``slice_lookups_per_kcycle``, at least 499), and random pages
+       (``random_lookups_per_kcycle``, for information). Its activity is used for power.
+   * - ``idle_latency``
+     - Isolated lookups of each kind that needs no snoop, arriving in even and odd cycles
+       (``idle_latency_cycles``, the longest, held to the latency target).
+   * - ``contention``
+     - Same-set streams on both channels, and a full table with both channels loaded, in
+       which both channels and the replay head must make progress.
+   * - ``snoops``
+     - Recalls, invalidations and downgrades with responses in any order and in
+       consecutive cycles, a transaction with 15 sharers, and grants held by
+       ``cplN_ready`` low while later requests for the page wait.
+   * - ``backpressure``
+     - ``cplN_ready`` and ``snp_credit`` withheld, a full replay queue, and one snoop held
+       for 300 cycles under random pages. ``STATUS`` read during that snoop must show at
+       most 32 waiting requests, and other sets must keep completing.
+   * - ``ecc``
+     - Single and double errors injected in each way, the counters, the log, the
+       write-back and ``ECC_ERROR``.
+   * - ``format``
+     - Each reserved bit, opcode 3 and the wrong half, with ``FORMAT_ERRORS``.
+   * - ``registers``
+     - Each register of each node, unmapped addresses, frames for other ring stops and
+       frames cut short.
+   * - ``reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic, with snoops and credits in
+       flight, and a request, a credit and a frame in the first cycle after it.
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone at its minimum length, at each byte of a frame and in each
+       cycle of a FIFO transfer, and a frame in the first cycle after it.
+   * - ``reset_both``
+     - Both resets together and overlapping, at their minimum lengths, from random flop
+       contents and at random points in traffic.
+   * - ``cases``
+     - The directed cases written by the reference model (``dr1_same_page``,
+       ``dr2_victim_window``, ``dr3_full_set``, ``dr5_many_sharers``) and the model
+       counterexamples.
+
+The sign-off command runs the testbench on RTL and netlists, with mutants from the first
+landing whose testbench passes and coverage from RTL freeze. A surviving mutant is
+answered by a better test. The project's scripts add a scan shift simulation through
+each of the eight chains from ``scan_in`` to ``scan_out``, a short four-state simulation in
+Icarus in which no control output is unknown after reset, and a flat timing run across
+both levels with each level's extracted parasitics. Note that the passing-bus stages take
+no reset, so the four-state simulation must drive ``pass_in_valid`` for at least three
+cycles before it checks ``pass_out_valid``.
