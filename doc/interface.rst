@@ -467,9 +467,9 @@ Top registers (node 0)
    * - 0x10
      - ``STATUS``
      - read
-     - 0
+     - see meaning
      - bits 5:0 transaction entries in use, bits 14:8 requests in the replay queue,
-       bits 19:16 snoop credits held, saturating at 15
+       bits 19:16 snoop credits held, saturating at 15 (0x00080000 when idle after reset)
 
 Slice registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,8 +518,12 @@ Slice registers (nodes 1 to 4)
        chosen way's 32-bit word with the first bit inverted, and the second as well when
        ``DOUBLE`` is set. ``ARM`` then clears.
 
-The LFSR is a Fibonacci register with taps 16, 14, 13 and 11. Every lookup that the slice reads,
-whatever its outcome, uses the LFSR's present value and then steps it once.
+The LFSR is a Fibonacci register with taps 16, 14, 13 and 11 that shifts right: the new bit 15 is
+the exclusive OR of bits 0, 2, 3 and 5. Every lookup that the slice reads, whatever its outcome,
+uses the LFSR's present value and then steps it once. Node 1 serves the slice of page bits 1:0
+equal to 0, node 2 the slice of 1, node 3 of 2 and node 4 of 3. When one lookup finds both
+correctable and uncorrectable ways, ``ECC_LOG`` holds the lowest uncorrectable way. Writes to
+read-only registers are acknowledged and change nothing.
 
 Resets
 ------
@@ -530,7 +534,8 @@ after it, ``req0_ready`` and ``req1_ready`` are low, no completion or snoop is v
 ``snp_credit`` and ``snp_rsp_valid`` are ignored. The slices clear their 256 sets in
 about 260 cycles after the release. The passing bus is not reset.
 
-A core reset alone clears the directory, the transaction table, the replay queue, the
+A request frame for this ring stop that arrives during a core reset is dropped without a
+response. A core reset alone clears the directory, the transaction table, the replay queue, the
 snoop credits (to 8), the top and slice registers and the core side of the ring stop.
 Frames in progress in the subsystem are dropped, and the ring side keeps forwarding
 frames for other ring stops. A ring reset alone clears the ring side of the ring stop
