@@ -518,6 +518,10 @@ Slice registers (nodes 1 to 4)
        chosen way's 32-bit word with the first bit inverted, and the second as well when
        ``DOUBLE`` is set. ``ARM`` then clears.
 
+The bit numbers of ``ECC_INJECT`` count within the stored way word: bits 19:0 tag, 21:20
+state, 25:22 owner, 30:26 Hamming check bits and 31 the overall even parity. A lookup that fails
+with ``ECC_ERROR`` writes nothing, so it leaves ``ARM`` set.
+
 The LFSR is a Fibonacci register with taps 16, 14, 13 and 11 that shifts right: the new bit 15 is
 the exclusive OR of bits 0, 2, 3 and 5. Every lookup that the slice reads, whatever its outcome,
 uses the LFSR's present value and then steps it once. Node 1 serves the slice of page bits 1:0

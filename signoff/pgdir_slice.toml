@@ -1,8 +1,44 @@
 include = "signoff/pgdir_slice.limits.toml"
 design = "designs/pgdir_slice.json"
 
+[files]
+synth = "build/pgdir_slice/1_synth.v"
+odb = "build/pgdir_slice/6_final.odb"
+gds = "build/pgdir_slice/6_final.gds"
+
+# one SDC serves both modes; it reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pgdir_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pgdir_slice.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# scan flops are swapped and stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# the top keeps 600 ps of each cycle outside the slice and leaves 400 ps inside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# in shift the top's lockup latches take half the 10 ns period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
