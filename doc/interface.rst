@@ -538,8 +538,9 @@ after it, ``req0_ready`` and ``req1_ready`` are low, no completion or snoop is v
 ``snp_credit`` and ``snp_rsp_valid`` are ignored. The slices clear their 256 sets in
 about 260 cycles after the release. The passing bus is not reset.
 
-A request frame for this ring stop that arrives during a core reset is dropped without a
-response. A core reset alone clears the directory, the transaction table, the replay queue, the
+A request frame for this ring stop that arrives during a core reset is either dropped without
+a response or held and carried out after the reset ends; the master must accept both. The ring
+stop takes frames from the second ``ring_clk`` edge after ``ring_rst_n`` rises. A core reset alone clears the directory, the transaction table, the replay queue, the
 snoop credits (to 8), the top and slice registers and the core side of the ring stop.
 Frames in progress in the subsystem are dropped, and the ring side keeps forwarding
 frames for other ring stops. A ring reset alone clears the ring side of the ring stop
