@@ -660,5 +660,5 @@ Every input is registered inside the slice and every output comes from a flop.
 
 After its reset and the clearing of its arrays the slice sends three ``lkp_credit``
 pulses, and the top's credit count for it starts at zero. The slice answers every
-lookup with exactly one response. It never holds two lookups of one set, because the
+lookup with exactly one response, in the order in which it received the lookups. It never holds two lookups of one set, because the
 top's set lock allows one live transaction per set.
