@@ -17,9 +17,11 @@ sdc = ["flow/constraints/pgdir_slice.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
 
 # scan flops are swapped and stitched by the flow after synthesis
 [[inserted]]
