@@ -122,7 +122,6 @@ module pgdir_top_table (
   wire lookup1 = select_head1 | (channel_on1 & ~in_format_error[1] & ~same_set);
   wire conflict0 = live_hit0 | (channel_on0 & wait_hit[0]);
   wire conflict1 = live_hit1 | (channel_on1 & wait_hit[1]);
-  wire order_wait1 = channel_on1 & same_set;
   wire room0 = slice_room[port_key0[1:0]];
   wire room1 = slice_room[port_key1[1:0]];
 
@@ -155,7 +154,9 @@ module pgdir_top_table (
 
   // Keep the port turn while the winner waits for a free resource
   wire resource_wait0 = (want_entry0 & ~grant0) | (lookup0 & ~conflict0 & ~room0) | (channel_on0 & in_format_error[0] & ~format_free[0]);
-  wire resource_wait1 = (want_entry1 & ~grant1) | (lookup1 & ~conflict1 & ~room1) | (channel_on1 & in_format_error[1] & ~format_free[1]) | (order_wait1 & ~park_behind0);
+
+  // A channel 1 request held behind channel 0 in its set gives up the turn, because channel 0 may be waiting for a replay slot that only the head can free
+  wire resource_wait1 = (want_entry1 & ~grant1) | (lookup1 & ~conflict1 & ~room1) | (channel_on1 & in_format_error[1] & ~format_free[1]);
   wire port_race0 = head_want0 & in_valid[0];
   wire port_race1 = head_want1 & in_valid[1];
 
