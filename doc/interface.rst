@@ -283,6 +283,11 @@ completion port. The cluster must deliver every completion to its host before it
 delivers any snoop that the subsystem sends later, so that a host is never snooped for a
 page before it has been granted it.
 
+A host that sends ``ACQ_SHARED`` for a page that it owns gives up writing the page when it
+sends the request, as it does with ``RELEASE``. Its completion can reach it after another
+host has been granted a shared copy, and while the request is pending the host must answer
+a ``DOWNGRADE`` snoop for the page.
+
 Snoops
 ------
 
@@ -346,8 +351,10 @@ Ordering
    * - one set (page bits 9:0), one channel
      - carried out one at a time in the order accepted
    * - one set, both channels
-     - carried out one at a time; the order between the channels is free. Two requests
-       matched in the same cycle go channel 0 first
+     - carried out one at a time; the order between the channels is free, but neither
+       channel is overtaken without limit. Of two requests for one set that meet in the
+       same cycle, the one that has waited longer at its channel's input goes first, and
+       channel 0 on a tie
    * - one page
      - as for one set
    * - different sets
@@ -355,7 +362,8 @@ Ordering
    * - a full transaction table (32 entries)
      - the replay head, channel 0 and channel 1 take the free entries in rotation
    * - a full replay queue (64 requests)
-     - a request that must wait stays at its channel's input and ``reqN_ready`` falls
+     - a request that must wait stays at its channel's input and ``reqN_ready`` falls;
+       when both channels wait for a slot, they take freed slots in turn
 
 Each transaction takes effect on the directory in its slice, and its completion returns
 before any later transaction of its set starts. A testbench can therefore apply

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Murphi protocol models
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/murphi
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_SECONDS:-300}
+mkdir -p "$work"
+
+if ! command -v rumur > /dev/null; then
+  echo "run_models: rumur is missing (apt-get install -y rumur)" >&2
+  exit 1
+fi
+
+failed=0
+for model in pgdir_messages pgdir_pipeline; do
+  log=$work/$model.log
+
+  # Generate and compile the checker
+  echo "run_models: $model: generating checker"
+  if ! rumur --threads "$threads" --output "$work/$model.c" "$root/model/murphi/$model.m"; then
+    echo "run_models: $model: FAIL (rumur)"
+    failed=1
+    continue
+  fi
+  echo "run_models: $model: compiling"
+  if ! cc -O2 -mcx16 -o "$work/$model" "$work/$model.c" -lpthread; then
+    echo "run_models: $model: FAIL (cc)"
+    failed=1
+    continue
+  fi
+
+  # Explore, echoing one thread's progress lines
+  echo "run_models: $model: checking on $threads threads, limit ${limit} s"
+  start=$(date +%s)
+  timeout "$limit" stdbuf -oL "$work/$model" 2>&1 | tee "$log" |
+    grep --line-buffered -E 'thread 0:|liveness constraints remaining' | sed -u "s/^\s*/run_models: $model: /"
+  code=${PIPESTATUS[0]}
+  seconds=$(( $(date +%s) - start ))
+
+  # Report the outcome
+  explored=$(grep -E '^\s*[0-9]+ states, ' "$log" | tail -n 1 | sed 's/^\s*//')
+  if [ "$code" -eq 0 ] && grep -q 'No error found' "$log"; then
+    echo "run_models: $model: PASS in ${seconds} s: $explored"
+  elif [ "$code" -eq 124 ]; then
+    echo "run_models: $model: FAIL, over ${limit} s"
+    failed=1
+  else
+    echo "run_models: $model: FAIL in ${seconds} s: $explored"
+    grep -A 2 'error trace for' "$log" | sed "s/^\s*/run_models: $model: /"
+    echo "run_models: $model: trace in $log"
+    failed=1
+  fi
+done
+
+exit $failed
