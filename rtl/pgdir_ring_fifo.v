@@ -43,14 +43,27 @@ module pgdir_ring_fifo (
     end
   end
 
-  always @(posedge write_clk) begin
-    if (write_enable && !write_pointer[0]) begin
-      entry0[8*write_byte +: 8] <= write_data;
+  // Load one byte lane of the entry being filled
+  // Every lane decodes write_byte itself, because Verilator misreads the
+  // shifted form that Yosys writes for a part select with a variable base
+  // on the left-hand side.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 6; lane = lane + 1) begin : g_lane
+      localparam [2:0] LANE_INDEX = lane;
+
+      wire load = write_enable && (write_byte == LANE_INDEX);
+
+      always @(posedge write_clk) begin
+        if (load && !write_pointer[0]) begin
+          entry0[8*lane +: 8] <= write_data;
+        end
+        if (load && write_pointer[0]) begin
+          entry1[8*lane +: 8] <= write_data;
+        end
+      end
     end
-    if (write_enable && write_pointer[0]) begin
-      entry1[8*write_byte +: 8] <= write_data;
-    end
-  end
+  endgenerate
 
   pgdir_sync #(.WIDTH(2)) u_read_gray_sync (
     .clk   (write_clk),

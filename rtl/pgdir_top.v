@@ -125,23 +125,25 @@ module pgdir_top (
   wire unused_reg = reg_read | (|reg_wdata[31:1]);
 
   // Register the chain between the top node and every slice
-  integer link;
+  integer valid_link;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      for (link = 0; link < 5; link = link + 1) begin
-        chain_valid_q[link] <= 1'b0;
+      for (valid_link = 0; valid_link < 5; valid_link = valid_link + 1) begin
+        chain_valid_q[valid_link] <= 1'b0;
       end
     end else begin
-      for (link = 0; link < 5; link = link + 1) begin
-        chain_valid_q[link] <= chain_valid[link + 1];
+      for (valid_link = 0; valid_link < 5; valid_link = valid_link + 1) begin
+        chain_valid_q[valid_link] <= chain_valid[valid_link + 1];
       end
     end
   end
 
+  integer data_link;
+
   always @(posedge clk) begin
-    for (link = 0; link < 5; link = link + 1) begin
-      chain_data_q[link] <= chain_data[link + 1];
+    for (data_link = 0; data_link < 5; data_link = data_link + 1) begin
+      chain_data_q[data_link] <= chain_data[data_link + 1];
     end
   end
 

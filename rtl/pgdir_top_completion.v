@@ -43,21 +43,20 @@ module pgdir_top_completion (
   reg [3:0]  taken1_q;
   reg [3:0]  response_channel_q;
 
-  integer i;
-  integer s;
-
   // Sort the fresh responses that need no snoop by the channel expected from each slice
   reg [3:0]  fresh0;
   reg [3:0]  fresh1;
   reg [19:0] fresh_entry;
   reg [11:0] fresh_status;
 
+  integer fresh_slice;
+
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      fresh_entry[s*5 +: 5] = slice_rsp_data[s*48 +: 5];
-      fresh_status[s*3 +: 3] = slice_rsp_data[s*48 + 5 +: 3];
-      fresh0[s] = slice_rsp_valid[s] & (slice_rsp_data[s*48 + 10 +: 2] == 2'd0) & ~slice_next_channel[s];
-      fresh1[s] = slice_rsp_valid[s] & (slice_rsp_data[s*48 + 10 +: 2] == 2'd0) & slice_next_channel[s];
+    for (fresh_slice = 0; fresh_slice < 4; fresh_slice = fresh_slice + 1) begin
+      fresh_entry[fresh_slice*5 +: 5] = slice_rsp_data[fresh_slice*48 +: 5];
+      fresh_status[fresh_slice*3 +: 3] = slice_rsp_data[fresh_slice*48 + 5 +: 3];
+      fresh0[fresh_slice] = slice_rsp_valid[fresh_slice] & (slice_rsp_data[fresh_slice*48 + 10 +: 2] == 2'd0) & ~slice_next_channel[fresh_slice];
+      fresh1[fresh_slice] = slice_rsp_valid[fresh_slice] & (slice_rsp_data[fresh_slice*48 + 10 +: 2] == 2'd0) & slice_next_channel[fresh_slice];
     end
   end
 
@@ -67,9 +66,11 @@ module pgdir_top_completion (
   wire [4:0] pending_entry0;
   wire [4:0] pending_entry1;
 
+  integer channel_slice;
+
   always @(posedge clk) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      response_channel_q[s] <= entry_channel[slice_rsp_data[s*48 +: 5]];
+    for (channel_slice = 0; channel_slice < 4; channel_slice = channel_slice + 1) begin
+      response_channel_q[channel_slice] <= entry_channel[slice_rsp_data[channel_slice*48 +: 5]];
     end
   end
 
@@ -87,44 +88,58 @@ module pgdir_top_completion (
   reg [3:0] wrong0;
   reg [3:0] wrong1;
 
+  integer check_slice;
+
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      wrong0[s] = taken0_q[s] & response_channel_q[s];
-      wrong1[s] = taken1_q[s] & ~response_channel_q[s];
+    for (check_slice = 0; check_slice < 4; check_slice = check_slice + 1) begin
+      wrong0[check_slice] = taken0_q[check_slice] & response_channel_q[check_slice];
+      wrong1[check_slice] = taken1_q[check_slice] & ~response_channel_q[check_slice];
     end
   end
 
   wire [3:0] kept = (taken0_q & ~wrong0) | (taken1_q & ~wrong1);
 
   // Keep the status of every response and mark those still to complete
+  // Each entry compares the response entries itself, because Verilator
+  // misreads the shifted form that Yosys writes for a part select with a
+  // variable base on the left-hand side.
+  integer status_entry;
+  integer status_slice;
+
   always @(posedge clk) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      if (response_valid[s]) begin
-        status_q[response_data[s*48 +: 5]*3 +: 3] <= response_data[s*48 + 5 +: 3];
+    for (status_entry = 0; status_entry < 32; status_entry = status_entry + 1) begin
+      for (status_slice = 0; status_slice < 4; status_slice = status_slice + 1) begin
+        if (response_valid[status_slice] & (response_data[status_slice*48 +: 5] == status_entry[4:0])) begin
+          status_q[status_entry*3 +: 3] <= response_data[status_slice*48 + 5 +: 3];
+        end
       end
     end
   end
 
   reg [31:0] late;
 
+  integer late_slice;
+
   always @(*) begin
     late = 32'd0;
-    for (s = 0; s < 4; s = s + 1) begin
-      if (response_valid[s] & (response_data[s*48 + 10 +: 2] == 2'd0) & ~kept[s]) begin
-        late[response_data[s*48 +: 5]] = 1'b1;
+    for (late_slice = 0; late_slice < 4; late_slice = late_slice + 1) begin
+      if (response_valid[late_slice] & (response_data[late_slice*48 + 10 +: 2] == 2'd0) & ~kept[late_slice]) begin
+        late[response_data[late_slice*48 +: 5]] = 1'b1;
       end
     end
   end
+
+  integer done_entry;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 32'd0;
     end else begin
-      for (i = 0; i < 32; i = i + 1) begin
-        if (late[i] | snoop_done[i]) begin
-          done_q[i] <= 1'b1;
-        end else if ((pending_taken[0] & (pending_entry0 == i[4:0])) | (pending_taken[1] & (pending_entry1 == i[4:0]))) begin
-          done_q[i] <= 1'b0;
+      for (done_entry = 0; done_entry < 32; done_entry = done_entry + 1) begin
+        if (late[done_entry] | snoop_done[done_entry]) begin
+          done_q[done_entry] <= 1'b1;
+        end else if ((pending_taken[0] & (pending_entry0 == done_entry[4:0])) | (pending_taken[1] & (pending_entry1 == done_entry[4:0]))) begin
+          done_q[done_entry] <= 1'b0;
         end
       end
     end

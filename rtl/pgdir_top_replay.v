@@ -35,8 +35,6 @@ module pgdir_top_replay (
   reg [6:0]   waiting_q;
   wire        slot_clk;
 
-  integer i;
-
   // Place the parked requests in consecutive slots, channel 0 first
   wire [5:0]  first_slot = tail;
   wire [5:0]  second_slot = tail + 6'd1;
@@ -137,6 +135,8 @@ module pgdir_top_replay (
   wire [6:0]  unread_next = ({7{none_written}} & unread_base) | ({7{only_first}} & unread_one) | ({7{second_write}} & unread_two);
   wire [6:0]  waiting_next = ({7{hold_waiting}} & waiting_q) | ({7{issue_only}} & waiting_down) | ({7{add_one}} & waiting_one) | ({7{add_two}} & waiting_two);
 
+  integer valid_slot;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 64'd0;
@@ -144,13 +144,13 @@ module pgdir_top_replay (
       unread     <= 7'd0;
       waiting_q  <= 7'd0;
     end else begin
-      for (i = 0; i < 64; i = i + 1) begin
-        if (first_write & (first_slot == i[5:0])) begin
-          slot_valid[i] <= 1'b1;
-        end else if (second_write & (second_slot == i[5:0])) begin
-          slot_valid[i] <= 1'b1;
-        end else if (head_load & (read_slot == i[5:0])) begin
-          slot_valid[i] <= 1'b0;
+      for (valid_slot = 0; valid_slot < 64; valid_slot = valid_slot + 1) begin
+        if (first_write & (first_slot == valid_slot[5:0])) begin
+          slot_valid[valid_slot] <= 1'b1;
+        end else if (second_write & (second_slot == valid_slot[5:0])) begin
+          slot_valid[valid_slot] <= 1'b1;
+        end else if (head_load & (read_slot == valid_slot[5:0])) begin
+          slot_valid[valid_slot] <= 1'b0;
         end
       end
       tail      <= tail_next;
@@ -167,12 +167,14 @@ module pgdir_top_replay (
     .gated_clk   (slot_clk)
   );
 
+  integer key_slot;
+
   always @(posedge slot_clk) begin
-    for (i = 0; i < 64; i = i + 1) begin
-      if (first_slot == i[5:0]) begin
-        slot_key[i*10 +: 10] <= first_key;
-      end else if (second_slot == i[5:0]) begin
-        slot_key[i*10 +: 10] <= key1;
+    for (key_slot = 0; key_slot < 64; key_slot = key_slot + 1) begin
+      if (first_slot == key_slot[5:0]) begin
+        slot_key[key_slot*10 +: 10] <= first_key;
+      end else if (second_slot == key_slot[5:0]) begin
+        slot_key[key_slot*10 +: 10] <= key1;
       end
     end
   end
@@ -181,10 +183,12 @@ module pgdir_top_replay (
   reg [63:0] slot_hit0;
   reg [63:0] slot_hit1;
 
+  integer compare_slot;
+
   always @(*) begin
-    for (i = 0; i < 64; i = i + 1) begin
-      slot_hit0[i] = slot_valid[i] & (slot_key[i*10 +: 10] == key0);
-      slot_hit1[i] = slot_valid[i] & (slot_key[i*10 +: 10] == key1);
+    for (compare_slot = 0; compare_slot < 64; compare_slot = compare_slot + 1) begin
+      slot_hit0[compare_slot] = slot_valid[compare_slot] & (slot_key[compare_slot*10 +: 10] == key0);
+      slot_hit1[compare_slot] = slot_valid[compare_slot] & (slot_key[compare_slot*10 +: 10] == key1);
     end
   end
 

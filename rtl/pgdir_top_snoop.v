@@ -41,27 +41,27 @@ module pgdir_top_snoop (
   reg [63:0]  snp_data_q;
   wire        field_clk;
 
-  integer i;
-  integer s;
-
   // Decode the responses that ask for snoops
   reg [31:0] write;
   reg [15:0] write_hosts [0:31];
   reg [31:0] write_kind;
   reg [19:0] write_tag [0:31];
 
+  integer decode_entry;
+  integer decode_slice;
+
   always @(*) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      write[i] = 1'b0;
-      write_hosts[i] = 16'd0;
-      write_kind[i] = 1'b0;
-      write_tag[i] = 20'd0;
-      for (s = 0; s < 4; s = s + 1) begin
-        if (response_valid[s] & (response_data[s*48 + 10 +: 2] != 2'd0) & (response_data[s*48 +: 5] == i[4:0])) begin
-          write[i] = 1'b1;
-          write_hosts[i] = write_hosts[i] | response_data[s*48 + 12 +: 16];
-          write_kind[i] = write_kind[i] | (response_data[s*48 + 10 +: 2] == 2'd2);
-          write_tag[i] = write_tag[i] | response_data[s*48 + 28 +: 20];
+    for (decode_entry = 0; decode_entry < 32; decode_entry = decode_entry + 1) begin
+      write[decode_entry] = 1'b0;
+      write_hosts[decode_entry] = 16'd0;
+      write_kind[decode_entry] = 1'b0;
+      write_tag[decode_entry] = 20'd0;
+      for (decode_slice = 0; decode_slice < 4; decode_slice = decode_slice + 1) begin
+        if (response_valid[decode_slice] & (response_data[decode_slice*48 + 10 +: 2] != 2'd0) & (response_data[decode_slice*48 +: 5] == decode_entry[4:0])) begin
+          write[decode_entry] = 1'b1;
+          write_hosts[decode_entry] = write_hosts[decode_entry] | response_data[decode_slice*48 + 12 +: 16];
+          write_kind[decode_entry] = write_kind[decode_entry] | (response_data[decode_slice*48 + 10 +: 2] == 2'd2);
+          write_tag[decode_entry] = write_tag[decode_entry] | response_data[decode_slice*48 + 28 +: 20];
         end
       end
     end
@@ -75,12 +75,14 @@ module pgdir_top_snoop (
     .gated_clk   (field_clk)
   );
 
+  integer field_entry;
+
   always @(posedge field_clk) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      if (write[i]) begin
-        hosts[i*16 +: 16]    <= write_hosts[i];
-        kind[i]              <= write_kind[i];
-        snoop_tag[i*20 +: 20] <= write_tag[i];
+    for (field_entry = 0; field_entry < 32; field_entry = field_entry + 1) begin
+      if (write[field_entry]) begin
+        hosts[field_entry*16 +: 16]     <= write_hosts[field_entry];
+        kind[field_entry]               <= write_kind[field_entry];
+        snoop_tag[field_entry*20 +: 20] <= write_tag[field_entry];
       end
     end
   end
@@ -103,11 +105,13 @@ module pgdir_top_snoop (
   // Send one snoop per cycle to the lowest host left while a credit is held
   reg [3:0] host_index;
 
+  integer lowest_host;
+
   always @(*) begin
     host_index = 4'd0;
-    for (i = 15; i >= 0; i = i - 1) begin
-      if (current_hosts[i]) begin
-        host_index = i[3:0];
+    for (lowest_host = 15; lowest_host >= 0; lowest_host = lowest_host - 1) begin
+      if (current_hosts[lowest_host]) begin
+        host_index = lowest_host[3:0];
       end
     end
   end
@@ -184,11 +188,15 @@ module pgdir_top_snoop (
 
   reg [31:0] done;
 
+  integer done_entry;
+
   always @(*) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      done[i] = snooping[i] & ~wanted[i] & ~(busy & (current_entry == i[4:0])) & (outstanding[i*5 +: 5] == 5'd0);
+    for (done_entry = 0; done_entry < 32; done_entry = done_entry + 1) begin
+      done[done_entry] = snooping[done_entry] & ~wanted[done_entry] & ~(busy & (current_entry == done_entry[4:0])) & (outstanding[done_entry*5 +: 5] == 5'd0);
     end
   end
+
+  integer state_entry;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -196,22 +204,22 @@ module pgdir_top_snoop (
       snooping    <= 32'd0;
       outstanding <= 160'd0;
     end else begin
-      for (i = 0; i < 32; i = i + 1) begin
-        if (write[i]) begin
-          wanted[i]   <= 1'b1;
-          snooping[i] <= 1'b1;
+      for (state_entry = 0; state_entry < 32; state_entry = state_entry + 1) begin
+        if (write[state_entry]) begin
+          wanted[state_entry]   <= 1'b1;
+          snooping[state_entry] <= 1'b1;
         end else begin
-          if (pick & (pick_index == i[4:0])) begin
-            wanted[i] <= 1'b0;
+          if (pick & (pick_index == state_entry[4:0])) begin
+            wanted[state_entry] <= 1'b0;
           end
-          if (done[i]) begin
-            snooping[i] <= 1'b0;
+          if (done[state_entry]) begin
+            snooping[state_entry] <= 1'b0;
           end
         end
-        if ((issue & (current_entry == i[4:0])) & ~(rsp_accept & (rsp_entry_q == i[4:0]))) begin
-          outstanding[i*5 +: 5] <= outstanding[i*5 +: 5] + 5'd1;
-        end else if (~(issue & (current_entry == i[4:0])) & (rsp_accept & (rsp_entry_q == i[4:0]))) begin
-          outstanding[i*5 +: 5] <= outstanding[i*5 +: 5] - 5'd1;
+        if ((issue & (current_entry == state_entry[4:0])) & ~(rsp_accept & (rsp_entry_q == state_entry[4:0]))) begin
+          outstanding[state_entry*5 +: 5] <= outstanding[state_entry*5 +: 5] + 5'd1;
+        end else if (~(issue & (current_entry == state_entry[4:0])) & (rsp_accept & (rsp_entry_q == state_entry[4:0]))) begin
+          outstanding[state_entry*5 +: 5] <= outstanding[state_entry*5 +: 5] - 5'd1;
         end
       end
     end

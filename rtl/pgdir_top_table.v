@@ -63,26 +63,28 @@ module pgdir_top_table (
   reg [42:0]  alloc_fields0;
   reg [42:0]  alloc_fields1;
 
-  integer i;
-
   // Find the lowest and the highest free entry
   reg [4:0] free_low;
   reg [4:0] free_high;
 
+  integer low_entry;
+
   always @(*) begin
     free_low = 5'd0;
-    for (i = 31; i >= 0; i = i - 1) begin
-      if (!valid_q[i]) begin
-        free_low = i[4:0];
+    for (low_entry = 31; low_entry >= 0; low_entry = low_entry - 1) begin
+      if (!valid_q[low_entry]) begin
+        free_low = low_entry[4:0];
       end
     end
   end
 
+  integer high_entry;
+
   always @(*) begin
     free_high = 5'd0;
-    for (i = 0; i < 32; i = i + 1) begin
-      if (!valid_q[i]) begin
-        free_high = i[4:0];
+    for (high_entry = 0; high_entry < 32; high_entry = high_entry + 1) begin
+      if (!valid_q[high_entry]) begin
+        free_high = high_entry[4:0];
       end
     end
   end
@@ -105,10 +107,12 @@ module pgdir_top_table (
   reg [31:0] hit0;
   reg [31:0] hit1;
 
+  integer match_entry;
+
   always @(*) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      hit0[i] = valid_q[i] & (key_q[i*10 +: 10] == port_key0);
-      hit1[i] = valid_q[i] & (key_q[i*10 +: 10] == port_key1);
+    for (match_entry = 0; match_entry < 32; match_entry = match_entry + 1) begin
+      hit0[match_entry] = valid_q[match_entry] & (key_q[match_entry*10 +: 10] == port_key0);
+      hit1[match_entry] = valid_q[match_entry] & (key_q[match_entry*10 +: 10] == port_key1);
     end
   end
 
@@ -166,9 +170,11 @@ module pgdir_top_table (
 
   reg [31:0] freed;
 
+  integer freed_entry;
+
   always @(*) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      freed[i] = (free_valid[0] & (free_entry0 == i[4:0])) | (free_valid[1] & (free_entry1 == i[4:0]));
+    for (freed_entry = 0; freed_entry < 32; freed_entry = freed_entry + 1) begin
+      freed[freed_entry] = (free_valid[0] & (free_entry0 == freed_entry[4:0])) | (free_valid[1] & (free_entry1 == freed_entry[4:0]));
     end
   end
 
@@ -211,18 +217,20 @@ module pgdir_top_table (
   // Select the precomputed counts with AND-OR terms, so that synthesis keeps the late grants after the adders
   wire [5:0] used_next = ({6{grant_none}} & used_base) | ({6{grant_one}} & used_one) | ({6{grant_both}} & used_two);
 
+  integer valid_entry;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 32'd0;
       used_q  <= 6'd0;
     end else begin
-      for (i = 0; i < 32; i = i + 1) begin
-        if (grant0 & (free_low == i[4:0])) begin
-          valid_q[i] <= 1'b1;
-        end else if (grant1 & (free_high == i[4:0])) begin
-          valid_q[i] <= 1'b1;
-        end else if (freed[i]) begin
-          valid_q[i] <= 1'b0;
+      for (valid_entry = 0; valid_entry < 32; valid_entry = valid_entry + 1) begin
+        if (grant0 & (free_low == valid_entry[4:0])) begin
+          valid_q[valid_entry] <= 1'b1;
+        end else if (grant1 & (free_high == valid_entry[4:0])) begin
+          valid_q[valid_entry] <= 1'b1;
+        end else if (freed[valid_entry]) begin
+          valid_q[valid_entry] <= 1'b0;
         end
       end
       used_q <= used_next;
@@ -230,16 +238,17 @@ module pgdir_top_table (
   end
 
   // Write both ports' keys into free entries every cycle, because a free entry holds nothing
+  integer key_entry;
 
   always @(posedge clk) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      if (!valid_q[i]) begin
-        if ((free_high == i[4:0]) & (free_two | last_to1)) begin
-          key_q[i*10 +: 10] <= port_key1;
-          channel_q[i] <= 1'b1;
-        end else if (free_low == i[4:0]) begin
-          key_q[i*10 +: 10] <= port_key0;
-          channel_q[i] <= 1'b0;
+    for (key_entry = 0; key_entry < 32; key_entry = key_entry + 1) begin
+      if (!valid_q[key_entry]) begin
+        if ((free_high == key_entry[4:0]) & (free_two | last_to1)) begin
+          key_q[key_entry*10 +: 10] <= port_key1;
+          channel_q[key_entry] <= 1'b1;
+        end else if (free_low == key_entry[4:0]) begin
+          key_q[key_entry*10 +: 10] <= port_key0;
+          channel_q[key_entry] <= 1'b0;
         end
       end
     end
