@@ -721,13 +721,35 @@ written, in two models that ``make model`` runs outside CI.
 
 Both models check single ownership, the sharer rules, order within a set and freedom
 from deadlock, at the smallest size at which requests collide. The message model has
-three hosts with one request outstanding each, two table entries, two replay positions
-and two snoop credits. Pages 0 and 1 share a set of one way, so two acquires of that set
-always recall, and page 2 is alone in a second set. Each lookup is atomic at the slice in
-this model, and the cluster hands a completion to its host some time after accepting it.
-The timing of the top and slice, the slice credits, format and ECC errors, the full table
-and the rotation are left to the pipeline model. Neither model covers the register
-ring, the passing bus or the real field widths. Each counterexample becomes a directed case.
+three hosts with one request outstanding each, two pages in one set of one way, two table
+entries, one replay position and two snoop credits (1,406,894 states, 48 s on four
+threads). The pipeline model has one slice with two sets, two table entries, one replay
+position, the three-entry slice queue and credits, and one snoop credit (744,856 states,
+46 s). Each model's header says what it leaves out. The pipeline model does not reach two
+slices, a slice out of credits, a full table while a set is free, or more than one snoop
+per transaction, because those sizes ran past five minutes. Neither model covers the
+register ring, the passing bus, format and ECC errors or the real field widths.
+
+The models found three rules that this specification now states, and each is a
+testbench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counterexample
+     - Rule
+   * - An owner asks for a shared copy. Its completion is accepted but not yet delivered
+       when another host is granted a shared copy, so two hosts disagree on ownership.
+     - The owner gives up writing when it sends ``ACQ_SHARED``, as with ``RELEASE``
+       (snoops run).
+   * - With the replay queue full, every freed slot goes to channel 0, and a channel-1
+       request for the same set is overtaken without limit.
+     - Freed slots go to the two channels in turn (backpressure run).
+   * - Both channels match one set in the same cycle and channel 0 always wins, so a
+       stream on channel 0 starves channel 1.
+     - The request that has waited longer goes first, channel 0 on a tie (contention
+       run).
 
 The self-checking testbench drives the top and keeps its own model of the directory. It
 accepts any victim that the rule allows among tied ways and learns the choice from the
