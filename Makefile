@@ -13,10 +13,10 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan place ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
-all: place
+all: gds views
 
 # Synthesis
 $(BUILD)/synth.sha256: FORCE
@@ -63,6 +63,86 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha256
 
 place: $(BUILD)/3_place.odb
 
+# Clock tree, gate balancing and repair at both corners
+$(BUILD)/clock.sha256: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/clock.tcl flow/lib/balance.tcl \
+	  $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(SDC)
+
+$(BUILD)/4_cts.odb: $(BUILD)/clock.sha256
+	@echo "make: clock tree of $(DESIGN)"
+	$(OPENROAD) flow/lib/clock.tcl > $(BUILD)/4_cts.log 2>&1 || (tail -20 $(BUILD)/4_cts.log; exit 1)
+
+clock: $(BUILD)/4_cts.odb
+
+# Global route, repair, detailed route and fill
+$(BUILD)/route.sha256: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_SETUP) $(SDC)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sha256
+	@echo "make: routing of $(DESIGN)"
+	$(OPENROAD) flow/lib/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
+
+route: $(BUILD)/5_route.odb
+
+# Final database, DEF, netlist and extracted parasitics
+$(BUILD)/final.sha256: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/final.tcl $(BLOCK_SETUP) $(SDC)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sha256
+	@echo "make: final database of $(DESIGN)"
+	$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
+
+final: $(BUILD)/6_final.odb
+
+# GDS streamed from the final DEF with the platform's layer map, cells kept as instances.
+# KLayout finds the LEF files relative to the DEF's folder, so the technology file is
+# written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := L R SL
+GDS_MACROS := fakeram_256x64 fakeram_256x128
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(GDS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@echo "make: GDS of $(DESIGN)"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 || (tail -20 $(BUILD)/6_gds.log; exit 1)
+	mv $(BUILD)/6_final.tmp.gds $@
+
+gds: $(BUILD)/6_final.gds
+
+# Hand-off views: abstract, timing model per corner in a session of its own, netlist,
+# parasitics per corner and constraints. The kit's extraction rules hold one corner, so
+# every corner's SPEF is the same extraction.
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/6_final.odb flow/lib/views.tcl $(SDC)
+	@mkdir -p $(BUILD)/views
+	cp $(SDC) $(BUILD)/views/$(DESIGN).sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "make: $$corner views of $(DESIGN)"; \
+	  VIEW_STAGE=6_final VIEW_CORNER=$$corner $(OPENROAD) flow/lib/views.tcl \
+	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	  cp $(BUILD)/6_final.spef $(BUILD)/views/$(DESIGN)_$$corner.spef; \
+	done
+
+views: $(BUILD)/views/$(DESIGN)_slow.lib
+
+# Early views from the placed database, with no extracted parasitics
+views-placed: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/views
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "make: $$corner views of the placed $(DESIGN)"; \
+	  VIEW_STAGE=3_place VIEW_CORNER=$$corner $(OPENROAD) flow/lib/views.tcl \
+	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+
 # Checks of the placed slice, run in CI
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -83,8 +163,10 @@ ci:
 	signoff run signoff/pgdir_top.toml --only lock,design,bench
 	$(MAKE) ci-slice DESIGN=pgdir_slice
 
-# Layout picture of the placed slice
-image: $(BUILD)/3_place.odb
+# Layout picture of a stage, the placed slice by default
+IMAGE_STAGE ?= 3_place
+export IMAGE_STAGE
+image: $(BUILD)/$(IMAGE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/layout_image.tcl
 
 clean-slice:

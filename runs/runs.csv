@@ -3,3 +3,30 @@ place_scan_enable,3_1_global,-627.0,-338133.4,-16.7,,,1436.4,scan_en timed at 1 
 slice_place_1,2_floorplan,247.1,0.0,-19.2,,,1426.1,no placement yet; 10248 cells with taps
 slice_place_1,3_1_global,234.4,0.0,-16.9,,,1429.0,timing-driven global placement; victim fenced
 slice_place_1,3_place,168.6,0.0,-13.3,0,,1472.0,ideal clocks; hold before the tree; overflow from a trial global route; 10444 cells; SLVT 0%
+top_place_1,3_1_global,-1890.4,-3927832.0,-17.6,,,5786.0,scan_en timed at 1 GHz in the flow view; slice stand-in views from its floorplan; stopped in setup repair
+top_place_2,3_1_global,-607.7,-617836.2,-16.4,,,5778.1,scan_en bounded by the shift period in the flow view
+top_place_2,3_place,-190.8,,,,,,setup repair reached this and the stage then stopped on report_cell_usage before writing its database
+top_place_3,3_place,-209.5,-125607.2,-11.8,,,5928.3,no derates (the SDC had none and the flow stopped adding them); superseded
+top_place_3,4_groute,-264.6,-244978.9,-11.2,0,,5928.3,first global route; stock layer adjustments; no derates; superseded
+slice_clock_1,4_1_tree,171.6,0.0,-73.2,,,1497.7,tree without gate balancing; register latency 247 to 321 ps at SS; hold repair stopped at 2120 buffers (RSZ-0060)
+slice_clock_2,4_cts,153.5,0.0,4.4,,,1662.6,gates balanced within 12 ps with 5 delay buffers; 2255 hold buffers; 12846 cells
+slice_route_1,5_1_grt,143.2,0.0,5.1,0,,1664.7,global route M2 to M6; placement from slice_place_1
+slice_route_1,5_route,,,,0,2,,2 M4 spacing markers at the abutting tag arrays after 64 iterations; fill stopped (DPL-0050)
+slice_route_2,5_1_grt,129.9,0.0,5.0,0,,1660.9,tag arrays 2.16 um apart; 12824 cells
+slice_route_2,6_final,175.1,0.0,-4.9,0,0,1660.9,OpenRCX parasitics; area without fill as at 5_1_grt; signoff timing: setup +178.4 ps, hold -4.9 ps (12 endpoints), 13 spare tie nets unannotated
+slice_route_3,5_1_grt,130.1,0.0,14.2,0,,1692.9,hold margin 15 ps at global route; 13260 cells
+slice_route_3,6_final,147.1,0.0,0.9,0,0,1692.9,signoff timing: setup +149.3 ps, hold +0.9 ps; 13 spare tie nets unannotated (name clash)
+top_place_4,3_1_global,-46.7,-20446.6,-19.0,,,5829.9,derates in the SDC; slice views from the placed slice without its own derates; changed table and snoop RTL
+top_place_4,3_place,1.4,0.0,-12.7,,,5953.8,ideal clocks; 42612 cells; SLVT 0.5%
+top_place_4,4_groute,-105.9,-52406.9,-11.7,0,,5953.8,first global route at the stock adjustment; zero overflow after 20 extra iterations
+top_place_5,3_1_global,-58.1,-40926.1,-14.1,,,5835.9,partial blockage along the spine centre line for the clock trunk; stopped in check_placement (DPL-0004 on 32 end caps under it)
+slice_route_4,5_1_grt,129.6,0.0,18.3,0,,1755.4,hold margin 20 ps at global route; spare tie nets renamed; 14117 cells
+slice_route_4,6_final,135.6,0.0,8.5,0,0,1713.0,whole signoff run: timing layout and decks pass; gatesim rtl record fail; IR 0.433%; clock slew 39.8 ps; port skew 15.9 ps
+top_place_6,3_1_global,-58.9,-19606.0,-15.1,,,5828.0,clock tap columns only; slice views from the placed slice as the slice flow writes them (its derates kept)
+top_place_6,3_place,4.9,0.0,-11.2,,,5958.0,ideal clocks; 42619 cells; SLVT 1.2%
+top_place_6,4_groute,,,,,,,layer adjustment 0.25 as in the slice; FastRoute stopped in its overflow iterations with GRT-0229 (edge usage 65535)
+top_place_6,4_groute,-165.4,-65215.6,-46.0,0,,5958.0,timed with the routed slice's views that replaced the placed ones during the run; not comparable with 3_place
+slice_signoff_2,6_final,135.6,0.0,8.5,0,0,1713.0,rebuilt from synthesis with the same figures; recorded in runs/signoff.csv; bench coverage mutants now fail on the top's set ordering (contention and backpressure runs)
+top_place_7,3_1_global,-60.8,-22484.4,-45.3,,,5828.3,slice views from the routed slice as the slice flow writes them (its derates kept); copied before the run
+top_place_7,3_place,-15.9,-92.0,-46.0,,,5954.2,ideal clocks; hold is at the slice outputs whose views carry the slice's clock insertion; 42611 cells; SLVT 5.9%
+top_place_7,4_groute,-165.9,-106386.3,-45.9,0,,5954.2,zero overflow after 19 extra iterations; worst path into the west replay array's inputs, which faced away from its logic

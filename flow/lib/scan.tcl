@@ -132,21 +132,37 @@ proc scan_stitch_chains {chain_count avoid_last report} {
   close $file
 }
 
-# Move an output port onto a net, removing a tie cell left without loads
+# Move an output port onto a net, removing the buffers and tie cell that drove it before
 proc scan_drive_port {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-      odb::dbInst_destroy $inst
+
+  # Walk back from the port while the old net is left without loads. A buffer kept there
+  # would drive a net of the port's name, which the written netlist reads as the port.
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
-  if {[llength [$old getITerms]] == 0} {
+    if {$loads} break
+    set next NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|TIE)} $master]} break
+      if {[string match BUF* $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
     odb::dbNet_destroy $old
+    set old $next
   }
 }

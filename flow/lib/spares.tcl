@@ -1,7 +1,9 @@
 # Spare cells
 
 # Fill a box (um) with spare cells, inputs tied low, placed and fixed. Flops stay on the clock
-# and free of dont_touch, because the tree builder must be able to reach them.
+# and free of dont_touch, because the tree builder must be able to reach them. A tie net must
+# not share its cell's name, because a SPEF name map then gives one index both meanings and
+# OpenSTA drops the net's parasitics.
 proc spares_place {cells box clock_port tie_cell} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -66,7 +68,7 @@ proc spares_place {cells box clock_port tie_cell} {
       # Create the cell and tie its inputs
       if {$kind eq "tie"} {
         set inst [odb::dbInst_create $block $master "spare_tie_$placed"]
-        set tie_net [odb::dbNet_create $block "spare_tie_$placed"]
+        set tie_net [odb::dbNet_create $block "spare_low_$placed"]
         [$inst findITerm $tie_pin] connect $tie_net
         lappend held_cells [$inst getName]
         lappend held_nets [$tie_net getName]

@@ -32,15 +32,18 @@ proc slice_place_macro {inst x y orient} {
   puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
 }
 
-# Tag arrays 0 and 1 down the west edge, pins facing east
+# Tag arrays 0 and 1 down the west edge, pins facing east. The lower array stands a gap below
+# the upper one, because the upper array's lowest M4 pin has no access beside the lower
+# array's obstruction when they abut.
 set tag_width [expr {[[[lindex $tag_arrays 0] getMaster] getWidth] / double($dbu)}]
 set tag_height [expr {[[[lindex $tag_arrays 0] getMaster] getHeight] / double($dbu)}]
+set lower_y [expr {$core_y1 - 2 * $tag_height - $tag_gap}]
 slice_place_macro [lindex $tag_arrays 0] $core_x0 [expr {$core_y1 - $tag_height}] MY
-slice_place_macro [lindex $tag_arrays 1] $core_x0 [expr {$core_y1 - 2 * $tag_height}] MY
+slice_place_macro [lindex $tag_arrays 1] $core_x0 $lower_y MY
 
 # Tag arrays 2 and 3 down the east edge, pins facing west
 slice_place_macro [lindex $tag_arrays 2] [expr {$core_x1 - $tag_width}] [expr {$core_y1 - $tag_height}] R0
-slice_place_macro [lindex $tag_arrays 3] [expr {$core_x1 - $tag_width}] [expr {$core_y1 - 2 * $tag_height}] R0
+slice_place_macro [lindex $tag_arrays 3] [expr {$core_x1 - $tag_width}] $lower_y R0
 
 # Sharer array at the middle of the north edge, pins facing west
 set sharer_width [expr {[[$sharer_array getMaster] getWidth] / double($dbu)}]

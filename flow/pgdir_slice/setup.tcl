@@ -15,6 +15,7 @@ set core_aspect [expr {126.0 / 113.0}]
 set core_margin 1.08
 set macro_halo_x 4.0
 set macro_halo_y 2.0
+set tag_gap 2.16
 set pin_layer M5
 set pin_pitch 0.576
 set pin_group_gap 4.0
@@ -40,6 +41,20 @@ set spare_gates {
 }
 set spare_flops {SDFHx1_ASAP7_75t_L 8}
 
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 12
+set hold_margin 5
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
+set route_hold_margin 20
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
