@@ -54,6 +54,7 @@ module pgdir_top_table (
   reg [1:0]   port_turn;
   reg         entry_turn;
   reg         park_turn;
+  reg         channel1_older;
   reg [31:0]  blocker_q;
   reg         head_blocked;
   reg [4:0]   alloc_entry0;
@@ -119,11 +120,13 @@ module pgdir_top_table (
   wire live_hit0 = |hit0;
   wire live_hit1 = |hit1;
 
-  // Compare channel 1 with channel 0
-  wire same_set = in_valid[0] & ~in_format_error[0] & (in_key0 == in_key1);
+  // Hold back the younger of two requests for one set
+  wire same_set = in_valid[0] & in_valid[1] & ~in_format_error[0] & ~in_format_error[1] & (in_key0 == in_key1);
+  wire order_wait0 = same_set & channel1_older;
+  wire order_wait1 = same_set & ~channel1_older;
 
-  wire lookup0 = select_head0 | (channel_on0 & ~in_format_error[0]);
-  wire lookup1 = select_head1 | (channel_on1 & ~in_format_error[1] & ~same_set);
+  wire lookup0 = select_head0 | (channel_on0 & ~in_format_error[0] & ~order_wait0);
+  wire lookup1 = select_head1 | (channel_on1 & ~in_format_error[1] & ~order_wait1);
   wire conflict0 = live_hit0 | (channel_on0 & wait_hit[0]);
   wire conflict1 = live_hit1 | (channel_on1 & wait_hit[1]);
   wire room0 = slice_room[port_key0[1:0]];
@@ -141,11 +144,14 @@ module pgdir_top_table (
   wire grant1 = want_entry1 & (free_two | last_to1);
   wire entry_pass = free_one & ((entry_turn & (grant1 | ~want_entry1)) | (~entry_turn & (grant0 | ~want_entry0)));
 
-  // Park conflicting requests; channel 1 waits a cycle behind channel 0 in one set
-  wire park_want0 = channel_on0 & ~in_format_error[0] & conflict0;
-  wire park_want1 = channel_on1 & ~in_format_error[1] & ~same_set & conflict1;
+  // Park conflicting requests
+  wire park_want0 = channel_on0 & ~in_format_error[0] & ~order_wait0 & conflict0;
+  wire park_want1 = channel_on1 & ~in_format_error[1] & ~order_wait1 & conflict1;
   wire park_race = park_want0 & park_want1 & replay_room_one & ~replay_room_two;
   wire park0 = park_want0 & replay_room_one & ~(park_race & park_turn);
+
+  // Park channel 1 behind an older channel 0 request of its set when two slots are free. The queue
+  // writes channel 0 first, so a younger channel 0 request waits a cycle instead.
   wire park_behind0 = channel_on1 & ~in_format_error[1] & same_set & park_want0 & replay_room_two;
   wire park1 = (park_want1 & replay_room_one & ~(park_race & ~park_turn)) | park_behind0;
 
@@ -159,7 +165,7 @@ module pgdir_top_table (
   // Keep the port turn while the winner waits for a free resource
   wire resource_wait0 = (want_entry0 & ~grant0) | (lookup0 & ~conflict0 & ~room0) | (channel_on0 & in_format_error[0] & ~format_free[0]);
 
-  // A channel 1 request held behind channel 0 in its set gives up the turn, because channel 0 may be waiting for a replay slot that only the head can free
+  // A request held behind the other channel in its set gives up the turn, because the older request may be waiting for a replay slot that only the head can free
   wire resource_wait1 = (want_entry1 & ~grant1) | (lookup1 & ~conflict1 & ~room1) | (channel_on1 & in_format_error[1] & ~format_free[1]);
   wire port_race0 = head_want0 & in_valid[0];
   wire port_race1 = head_want1 & in_valid[1];
@@ -180,12 +186,18 @@ module pgdir_top_table (
 
   wire [31:0] blocker_next = (head_conflict ? head_hits : blocker_q) & ~freed;
 
+  // Note which input request arrived first; one that arrives in a free input register is the youngest
+  wire arrive0 = ~in_valid[0] | consume[0];
+  wire arrive1 = ~in_valid[1] | consume[1];
+  wire channel1_older_next = ~arrive1 & (arrive0 | channel1_older);
+
   // Update the arbitration state
   always @(posedge clk) begin
     if (!rst_n) begin
       port_turn  <= 2'b00;
       entry_turn <= 1'b0;
       park_turn  <= 1'b0;
+      channel1_older <= 1'b0;
       blocker_q    <= 32'd0;
       head_blocked <= 1'b0;
     end else begin
@@ -201,6 +213,7 @@ module pgdir_top_table (
       if (park_race) begin
         park_turn <= ~park_turn;
       end
+      channel1_older <= channel1_older_next;
       blocker_q    <= blocker_next;
       head_blocked <= |blocker_next;
     end
