@@ -95,7 +95,7 @@ module pgdir_slice #(
   reg [38:0]     p6_lookup;
   reg [2:0]      p6_lfsr;
   reg [38:0]     p7_lookup;
-  reg [WAYS-1:0] p7_start_mask;
+  reg [WAYS-2:0] p7_start_mask;
   reg [15:0]     p7_host_onehot;
 
   always @(posedge clk) begin
@@ -161,16 +161,19 @@ module pgdir_slice #(
   end
 
   // Mark the ways at or after LFSR[2:0] modulo WAYS
+  // The last way is always at or after the start, so its bit is tied high at
+  // the victim choice. A register for it would hold a constant, which
+  // synthesis removes and the comparison with the RTL then cannot pair.
   localparam [3:0] WAY_COUNT = WAYS[3:0];
 
   wire [3:0]      lfsr_wide = {1'b0, p6_lfsr};
   wire [3:0]      tie_start = (lfsr_wide >= WAY_COUNT) ? lfsr_wide - WAY_COUNT : lfsr_wide;
-  reg  [WAYS-1:0] start_mask;
+  reg  [WAYS-2:0] start_mask;
 
   integer way;
 
   always @(*) begin
-    for (way = 0; way < WAYS; way = way + 1) begin
+    for (way = 0; way < WAYS - 1; way = way + 1) begin
       start_mask[way] = (way[3:0] >= tie_start);
     end
   end
@@ -277,7 +280,7 @@ module pgdir_slice #(
   ) u_victim (
     .way_valid  (way_valid),
     .not_more   (not_more),
-    .start_mask (p7_start_mask),
+    .start_mask ({1'b1, p7_start_mask}),
     .victim     (victim),
     .set_full   (set_full)
   );

@@ -7,13 +7,12 @@ module pgdir_slice_sharer #(
   input  wire                   clk_p7,
   input  wire [16*WAYS-1:0]     read_sharers,
   output reg  [16*WAYS-1:0]     way_sharers,
-  output reg  [WAYS*WAYS-1:0]   not_more
+  output wire [WAYS*WAYS-1:0]   not_more
 );
 
   wire [8*WAYS-1:0]    half_count;
   reg  [8*WAYS-1:0]    half_count_p6;
   wire [5*WAYS-1:0]    count;
-  wire [WAYS*WAYS-1:0] compare;
 
   genvar i;
   genvar j;
@@ -31,11 +30,25 @@ module pgdir_slice_sharer #(
         .count   (half_count[8*i+4 +: 4])
       );
 
-      // Add the halves and compare every pair of counts
+      // Add the halves
       assign count[5*i +: 5] = {1'b0, half_count_p6[8*i +: 4]} + {1'b0, half_count_p6[8*i+4 +: 4]};
 
+      // Register the order of every pair of counts
+      // A count never exceeds its own, so the diagonal is tied high. A
+      // register there would hold a constant, which synthesis removes and the
+      // comparison with the RTL then cannot pair.
       for (j = 0; j < WAYS; j = j + 1) begin : g_pair
-        assign compare[WAYS*i+j] = (count[5*i +: 5] <= count[5*j +: 5]);
+        if (j == i) begin : g_self
+          assign not_more[WAYS*i+j] = 1'b1;
+        end else begin : g_other
+          reg order;
+
+          always @(posedge clk_p7) begin
+            order <= (count[5*i +: 5] <= count[5*j +: 5]);
+          end
+
+          assign not_more[WAYS*i+j] = order;
+        end
       end
 
     end
@@ -48,11 +61,6 @@ module pgdir_slice_sharer #(
   always @(posedge clk_p6) begin
     way_sharers   <= read_sharers;
     half_count_p6 <= half_count;
-  end
-
-  // Register the count order
-  always @(posedge clk_p7) begin
-    not_more <= compare;
   end
 
 endmodule
