@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: ci-top model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -158,10 +158,18 @@ ci-slice: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/flow/early
 
+# Early sign-off of the top on its synthesized netlist; CI builds no slice views, so the
+# slice's paths are judged in the whole runs only
+ci-top: $(BUILD)/1_synth.v
+	signoff run signoff/pgdir_top.toml --early $(BUILD)/1_synth.v -D slice_views=build/pgdir_top/no_views --out build/flow/early_top
+
+# Every check that CI runs, with a count of passed and failed steps
 ci:
-	signoff run signoff/pgdir_slice.toml --only lock,design,bench
-	signoff run signoff/pgdir_top.toml --only lock,design,bench
-	$(MAKE) ci-slice DESIGN=pgdir_slice
+	bash scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	bash scripts/run_models.sh
 
 # Layout picture of a stage, the placed slice by default
 IMAGE_STAGE ?= 3_place

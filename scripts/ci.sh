@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  echo "ci: running $name"
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+# Reference model self-test
+step reference_model python3 -m unittest model/test_pgdir_ref.py
+
+# Sign-off command: lock, design and bench at both levels
+step signoff_top_function signoff run signoff/pgdir_top.toml --only lock,design,bench --out build/ci/signoff_top
+step signoff_slice_function signoff run signoff/pgdir_slice.toml --only lock,design,bench --out build/ci/signoff_slice
+
+# Four-state reset check with Icarus
+step fourstate sh scripts/check_fourstate.sh
+
+# Slice flow through global placement, with its design, floorplan and early sign-off checks
+step slice_flow make ci-slice DESIGN=pgdir_slice
+
+# Early sign-off of the top on its synthesized netlist
+step top_early make ci-top DESIGN=pgdir_top
+
+# Mutants at both levels
+if [ "${CI_MUTANTS:-1}" = 1 ]; then
+  step mutants_top signoff run signoff/pgdir_top.toml --only mutants --out build/ci/mutants_top
+  step mutants_slice signoff run signoff/pgdir_slice.toml --only mutants --out build/ci/mutants_slice
+fi
+
+echo "ci: summary"
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps:$failures"
+  exit 1
+fi
