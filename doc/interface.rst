@@ -353,8 +353,10 @@ Ordering
    * - one set, both channels
      - carried out one at a time; the order between the channels is free, but neither
        channel is overtaken without limit. Of two requests for one set that meet in the
-       same cycle, the one that has waited longer at its channel's input goes first, and
-       channel 0 on a tie
+       same cycle, the one that has waited longer in its channel's input register goes
+       first, and channel 0 on a tie. A request accepted while that register is full
+       waits in a one-entry buffer in front of it and counts from its move into the
+       register, so at most one later request of the other channel can go first
    * - one page
      - as for one set
    * - different sets
