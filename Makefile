@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: ci-top model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: ci-top top-synth top-place top-groute top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -158,10 +158,51 @@ ci-slice: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/flow/early
 
+# Top level: its own stage scripts around the slice's views
+TOP := build/pgdir_top
+TOP_RTL = $(shell $(PYTHON) scripts/design_files.py designs/pgdir_top.json)
+SLICE_VIEWS ?= build/pgdir_slice/views
+TOP_OPENROAD := DESIGN=pgdir_top SLICE_VIEWS=$(SLICE_VIEWS) openroad -no_init -exit -threads 8
+
+$(TOP)/synth.sha256: FORCE
+	@mkdir -p $(TOP)
+	@$(STAMP) $@ $(TOP_RTL) flow/pgdir_top/synth.tcl flow/pgdir_top/setup.tcl
+
+$(TOP)/1_synth.v: $(TOP)/synth.sha256
+	@echo "make: synthesis of pgdir_top"
+	DESIGN=pgdir_top yosys -c flow/pgdir_top/synth.tcl > $(TOP)/1_synth.log 2>&1 || (tail -20 $(TOP)/1_synth.log; exit 1)
+
+$(TOP)/place.sha256: $(TOP)/1_synth.v FORCE
+	@$(STAMP) $@ $(TOP)/1_synth.v flow/pgdir_top/*.tcl flow/constraints/pgdir_top.sdc $(SLICE_VIEWS)/pgdir_slice.lef \
+	  $(SLICE_VIEWS)/pgdir_slice_slow.lib
+
+$(TOP)/3_place.odb: $(TOP)/place.sha256
+	@echo "make: floorplan and placement of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/floorplan.tcl > $(TOP)/2_floorplan.log 2>&1 || (tail -20 $(TOP)/2_floorplan.log; exit 1)
+	$(TOP_OPENROAD) flow/pgdir_top/place.tcl > $(TOP)/3_place.log 2>&1 || (tail -20 $(TOP)/3_place.log; exit 1)
+
+$(TOP)/4_groute.odb: $(TOP)/3_place.odb
+	@echo "make: global route of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/global_route.tcl > $(TOP)/4_groute.log 2>&1 || (tail -20 $(TOP)/4_groute.log; exit 1)
+
+top-synth: $(TOP)/1_synth.v
+top-place: $(TOP)/3_place.odb
+top-groute: $(TOP)/4_groute.odb
+
+top-early: $(TOP)/3_place.odb
+	signoff run signoff/pgdir_top.toml --early $(TOP)/3_place.odb -D slice_views=$(SLICE_VIEWS) --out build/flow/early_top_placed
+
+top-image: $(TOP)/3_place.odb
+	QT_QPA_PLATFORM=offscreen DESIGN=pgdir_top SLICE_VIEWS=$(SLICE_VIEWS) openroad -no_init -no_splash -exit -gui flow/pgdir_top/image.tcl
+
+# Small picture of the placed top for the README (ImageMagick)
+readme-image:
+	convert runs/pgdir_top_3_place.png -resize 420x doc/pgdir_top_small.png
+
 # Early sign-off of the top on its synthesized netlist; CI builds no slice views, so the
 # slice's paths are judged in the whole runs only
-ci-top: $(BUILD)/1_synth.v
-	signoff run signoff/pgdir_top.toml --early $(BUILD)/1_synth.v -D slice_views=build/pgdir_top/no_views --out build/flow/early_top
+ci-top: $(TOP)/1_synth.v
+	signoff run signoff/pgdir_top.toml --early $(TOP)/1_synth.v -D slice_views=$(TOP)/no_views --out build/flow/early_top
 
 # Every check that CI runs, with a count of passed and failed steps
 ci:

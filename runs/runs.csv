@@ -30,3 +30,11 @@ slice_signoff_2,6_final,135.6,0.0,8.5,0,0,1713.0,rebuilt from synthesis with the
 top_place_7,3_1_global,-60.8,-22484.4,-45.3,,,5828.3,slice views from the routed slice as the slice flow writes them (its derates kept); copied before the run
 top_place_7,3_place,-15.9,-92.0,-46.0,,,5954.2,ideal clocks; hold is at the slice outputs whose views carry the slice's clock insertion; 42611 cells; SLVT 5.9%
 top_place_7,4_groute,-165.9,-106386.3,-45.9,0,,5954.2,zero overflow after 19 extra iterations; worst path into the west replay array's inputs, which faced away from its logic
+top_place_8,3_1_global,-64.4,-40925.0,-46.0,,,5829.9,replay arrays facing each other across a 12 um channel; otherwise as top_place_7
+top_place_8,3_place,2.8,0.0,-46.1,,,5958.9,ideal clocks; hold at the slice outputs before the tree; 42762 cells; SLVT 2.8%
+top_place_8,4_groute,-82.0,-52107.7,-46.0,0,,5958.9,zero overflow after 7 extra iterations; 549597 um of wire; early sign-off PARTIAL with lock placement exceptions constrained sdc passed
+top_place_9,3_1_global,-99.4,-83267.9,-46.2,,,5861.8,as top_place_8 on the RTL with older-first same-set order and alternating replay slots; 39205 cells from synthesis
+top_place_9,3_place,3.3,0.0,-46.1,,,5986.1,ideal clocks; hold at the slice outputs before the tree; 43085 cells; SLVT 1.0%
+top_place_9,4_groute,-63.7,-36422.7,-46.0,0,,5986.1,zero overflow after 7 extra iterations; 547297 um of wire; early sign-off PARTIAL with lock placement exceptions constrained sdc passed; the register files' supply pins did not reach the grid (PSM-0069)
+top_place_10,3_place,3.3,0.0,-46.1,,,5986.1,as top_place_9 with the register files joined to the grid by M6 straps and M7 at 5.4 um; placement unchanged; both nets pass check_power_grid
+top_place_10,4_groute,-79.3,-32218.1,-46.0,0,,5986.1,zero overflow after 5 extra iterations; 546747 um of wire; early sign-off PARTIAL with lock placement exceptions constrained sdc passed

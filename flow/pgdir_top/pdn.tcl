@@ -1,0 +1,38 @@
+# Top power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails in the spine, M7 straps over the whole die, and the M8 and M9 mesh with pins on M9. The
+# M7 pitch is kept below the width of the smallest register file, so that straps of both nets
+# cross each array.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch_m7 / 2 - 0.544}] \
+  -pitch $strap_pitch_m7 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch - 1.6}] -pitch [expr {2 * $mesh_pitch}] -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch - 1.6}] -pitch [expr {2 * $mesh_pitch}] -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the upper cuts as the kit's rules need, since pdngen's default arrays are too dense there
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M7 straps drop onto the slices' M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells pgdir_slice -orient {R0 MX}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# M5 straps cross the arrays to reach their M4 supply pins, and M6 straps join them to M7,
+# which runs the same way as M5
+define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeregfile_64x64} \
+  -orient {R0 MY} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid arrays -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid arrays -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid arrays -layers {M4 M5}
+add_pdn_connect -grid arrays -layers {M5 M6}
+add_pdn_connect -grid arrays -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,182 @@
+# Top placement stage
+
+source flow/pgdir_top/common.tcl
+source flow/lib/scan.tcl
+set ::env(FLOW_STAGE) place
+top_load 2_floorplan
+
+# Find the spine from the rows
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set row_edges {}
+foreach row [$block getRows] {
+  lappend row_edges [[$row getBBox] yMin] [[$row getBBox] yMax]
+}
+set spine_bottom [expr {[tcl::mathfunc::min {*}$row_edges] / double($dbu)}]
+set spine_top [expr {[tcl::mathfunc::max {*}$row_edges] / double($dbu)}]
+set centre_y [expr {($spine_bottom + $spine_top) / 2}]
+
+# Routing layers and cells the repair may use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# Keep the passing bus stages at the west end, the middle and the east end of the spine
+set stage_places [list \
+  west 0.5 \
+  middle [expr {($die_width - $pass_stage_width) / 2}] \
+  east [expr {$die_width - $pass_stage_width - 0.5}]]
+foreach {stage left} $stage_places {
+  set region [odb::dbRegion_create $block pass_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($centre_y - $pass_stage_height / 2) * $dbu)}] \
+    [expr {round(($left + $pass_stage_width) * $dbu)}] [expr {round(($centre_y + $pass_stage_height / 2) * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_pass_bus.stage_${stage}_*" [$inst getName]]} continue
+    $region addInst $inst
+    incr count
+  }
+  if {$count == 0} {
+    error "place: no registers of stage_$stage"
+  }
+  puts [format "place: %d registers of stage_%s kept at x %.1f" $count $stage $left]
+}
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+flow_report 3_1_global
+
+# Collect the top's scan flops by clock, ring_clk or clk
+set ring_net [[$block findBTerm ring_clk] getNet]
+set clock_net [[$block findBTerm clk] getNet]
+set ring_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set flop [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $inst]
+  if {[[$inst findITerm CLK] getNet] eq $ring_net} {
+    lappend ring_flops $flop
+  } else {
+    lappend core_flops $flop
+  }
+}
+puts "place: [llength $core_flops] scan flops on clk, [llength $ring_flops] on ring_clk"
+
+# Cut a clock's flops into one stripe a chain from west to east, each ordered as a serpentine
+proc top_stripes {flops chain_count} {
+  set flops [lsort -real -index 0 $flops]
+  set total [llength $flops]
+  set stripes {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set stripe [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    lappend stripes [concat \
+      [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] 1.35 1] \
+      [scan_serpentine [lrange $stripe $half end] 1.35 0]]
+  }
+  return $stripes
+}
+
+# Stitch flops in order from a net, keeping a synchronizer's first stage off the end, and
+# return the net of the last output
+proc top_stitch {order source avoid_last file chain} {
+  set block [ord::get_db_block]
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [string match $avoid_last [[lindex $order $end] getName]]} {
+    incr end -1
+  }
+  if {$end != [llength $order] - 1} {
+    set moved [lindex $order $end]
+    set order [lreplace $order $end $end]
+    lappend order $moved
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $source
+    set output [$inst findITerm QN]
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_q_[$inst getName]"]
+      $output connect $source
+    }
+    puts $file "$chain [$inst getName]"
+  }
+  return $source
+}
+
+# Add a lockup latch behind a net at a place, clocked by the launching side's clock, and return
+# the net of its output
+proc top_lockup {name clock source x y} {
+  global lockup_cell
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect $output
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+# Return the centre of an instance pin in database units
+proc top_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Stitch each top chain through the four slices: ring_clk flops, a lockup latch, clk flops, a
+# lockup latch, then each slice's chain behind a lockup latch, and out of u_slice_sw
+set ring_stripes [top_stripes $ring_flops $scan_chains]
+set core_stripes [top_stripes $core_flops $scan_chains]
+set file [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set slice_input [[$block findInst u_slice_nw] findITerm "scan_in\[$chain\]"]
+  $slice_input disconnect
+
+  # Ring flops first, as the ring stop lies at the west end beside scan_in
+  set ring_order [lindex $ring_stripes $chain]
+  set core_order [lindex $core_stripes $chain]
+  if {[llength $ring_order]} {
+    set source [top_stitch $ring_order $source $scan_last_avoid $file $chain]
+    set source [top_lockup "scan_lockup_ring_$chain" $ring_net $source \
+      {*}[top_pin_centre [[lindex $core_order 0] findITerm SI]]]
+  }
+
+  # Clock flops, then into u_slice_nw
+  set source [top_stitch $core_order $source $scan_last_avoid $file $chain]
+  set source [top_lockup "scan_lockup_nw_$chain" $clock_net $source {*}[top_pin_centre $slice_input]]
+  $slice_input connect $source
+
+  # Slice to slice
+  foreach slice {u_slice_ne u_slice_se u_slice_sw} {
+    set target [[$block findInst $slice] findITerm "scan_in\[$chain\]"]
+    set link [$target getNet]
+    $target disconnect
+    set source [top_lockup "scan_lockup_[string range $slice 8 end]_$chain" $clock_net $link {*}[top_pin_centre $target]]
+    $target connect $source
+  }
+  puts "place: chain $chain has [llength $ring_order] ring_clk and [llength $core_order] clk flops ahead of the slices"
+}
+close $file
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize, repair setup, legalize again
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_cell_usage -verbose
+flow_save 3_place
