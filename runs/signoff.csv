@@ -1,17 +1,18 @@
 name,figure,value
 pgdir_slice,bench_idle_latency_cycles,11
 pgdir_slice,bench_lookups_per_kcycle,2000
-pgdir_slice,bench_random_lookups_per_kcycle,1531
+pgdir_slice,bench_random_lookups_per_kcycle,1493
 pgdir_slice,bench_slice_lookups_per_kcycle,500
-pgdir_slice,cell_area_um2,1713.05
+pgdir_slice,bench_slow_snoop_lookups_per_kcycle,1553
+pgdir_slice,cell_area_um2,1722.99
 pgdir_slice,core_area_um2,10646.1
 pgdir_slice,die_area_um2,11097
 pgdir_slice,excepted_endpoints,0
 pgdir_slice,exceptions,1
-pgdir_slice,hold_slack_ns,0.008547
+pgdir_slice,hold_slack_ns,0.001452
 pgdir_slice,period_ns,1
-pgdir_slice,power_mw,33.7293
-pgdir_slice,setup_slack_ns,0.135556
-pgdir_slice,synth_cells,8788
+pgdir_slice,power_mw,33.7351
+pgdir_slice,setup_slack_ns,0.137304
+pgdir_slice,synth_cells,8798
 pgdir_slice,timed_endpoints,7958
-pgdir_slice,wire_length_um,85949.5
+pgdir_slice,wire_length_um,87787.2

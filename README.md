@@ -14,9 +14,8 @@ payload arrays. It is made by `make readme-image` from `runs/pgdir_top_3_place.p
 
 ## Status
 
-Not signed off. The slice is routed to GDS and its whole sign-off run fails only on power
-and IR drop, whose workload run stopped on a testbench order check that was then
-settled (see the open items). The top is placed with the slice abstract at all four places
+Not signed off. The slice is routed to GDS, and its whole sign-off run passes every check
+but the static IR drop on VSS, which is 0.501% against 0.5% (run `slice_signoff_3`). The top is placed with the slice abstract at all four places
 and globally routed; its clock tree, routing and sign-off are not done. Flat timing, the
 scan shift simulation, coverage at the top and the late ECO are not done.
 
@@ -32,19 +31,22 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | bench `workload` |
 | Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | bench `workload` |
 | Idle lookup latency, pin to pin | at most 11 cycles | 11 | bench `idle_latency` |
-| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | slice sign-off `size` |
-| Top cells (estimate 16,000; ceiling 32,000) | | 39,205 from synthesis | `top_place_9` |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +137.3 ps (routed, extracted) | slice sign-off |
-| Slice hold slack, SS and FF | at least 0 | +1.5 ps (routed, extracted) | slice sign-off |
-| Slice static IR drop | at most 0.5% | 0.433% (earlier run) | `slice_signoff_2` |
-| Slice clock-pin slew at TT | at most 60 ps | 39.8 ps | `slice_signoff_2` |
+| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_3` |
+| Top cells (estimate 16,000; ceiling 32,000) | | 39,205 from synthesis | `top_place_10` |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +137.3 ps (routed, extracted) | `slice_signoff_3` |
+| Slice hold slack, SS and FF | at least 0 | +1.5 ps at FF (routed, extracted) | `slice_signoff_3` |
+| Slice static IR drop | at most 0.5% | 0.501% on VSS (miss) | `slice_signoff_3` |
+| Slice clock-pin slew at TT | at most 60 ps | 34.6 ps | `slice_signoff_3` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
-| Top placed WNS at SS | at least -50 ps | +3.3 ps | `top_place_9` |
-| Top global route overflow at a 60 um spine | 0 | 0 | `top_place_9` |
-| SLVT share | at most 32% per level | slice 0%, top 1.0% | `slice_place_1`, `top_place_9` |
-| Slice DRC and LVS | clean | clean | slice sign-off |
-| Channels between slices | at most 10 um | 8.316 um | `top_place_9` |
+| Top placed WNS at SS | at least -50 ps | +3.3 ps (ideal clocks) | `top_place_10` |
+| Top global route overflow at a 60 um spine | 0 | 0 | `top_place_10` |
+| SLVT share | at most 32% per level | slice 0%, top 1.0% | `slice_place_1`, `top_place_10` |
+| Slice DRC and LVS | clean | clean | `slice_signoff_3` |
+| Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
+| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top` |
+| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_3` |
+| Channels between slices | at most 10 um | 8.316 um | `top_place_10` |
 
 The figures above come from commit FIGURES_COMMIT.
 
@@ -90,4 +92,28 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 ## Open items
 
-OPEN_ITEMS
+Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
+
+* The slice's static drop on VSS is 0.501% against 0.5%, at the clock root buffer. The
+  slice's hold slack at FF is 1.5 ps, less than the 5 ps that flat timing is expected to
+  need.
+* The top has no clock tree, routing, GDS or whole sign-off run yet, so every layout,
+  timing and deck check of the top stands in `signoff/pending`. Its placed timing uses
+  ideal clocks and the slice's Liberty views, which carry the slice's own 5% derate, so
+  slice arcs are derated twice at the top.
+* The top synthesizes to 39,205 cells against the estimate of 16,000. The per-entry snoop
+  fields (about 9,000 cells) and the exact waiting keys of the replay queue are the largest
+  parts.
+* The slice synthesizes to 8,798 cells against the estimate of 24,000 at the largest
+  accepted way count, so the slice outline (110.5 by 100.4 um) is smaller than the plan's
+  first estimate and the top's die follows it.
+* Flat timing across both levels, the scan shift simulation through every chain,
+  coverage at the top and the hand-off views of the top are not done. The scan chains of
+  the top were checked only by tracing nets.
+* The Murphi pipeline model is smaller than the design: it does not reach two slices, a
+  slice out of credits, a full table while a set is free or more than one snoop per
+  transaction. It also hands out match ports with one shared turn, where the RTL keeps a
+  turn per port.
+* Mutant survivors that no test at the ports reaches: the first-credit gate of one slice
+  (the four slices clear together), the wrong-channel recovery of the completion (the
+  slices answer in order), and the saturation of the ECC counters (65,535 events).
