@@ -338,8 +338,9 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline is derived from the planned size and is set again from the first
-synthesis. The figures below are the first estimate.
+The slice outline was first derived from the planned size and then set from the first
+synthesis at the same 52% utilization. Both derivations are given, and the layout uses
+the second.
 
 .. list-table::
    :header-rows: 1
@@ -357,19 +358,28 @@ synthesis. The figures below are the first estimate.
    * - core area at 52% utilization
      - (3,200 + 4,213) / 0.52
      - 14,256 um2
-   * - outline
-     - first estimate
+   * - outline, first estimate
+     - planned size
      - 126 x 113 um (14,238 um2)
+   * - cell area from synthesis
+     - 8,793 cells at eight ways, without the arrays
+     - 1,171 um2
+   * - core from synthesis
+     - cells and macros at 52%, rounded to whole rows and sites
+     - 108.324 x 98.28 um
+   * - outline from synthesis
+     - core plus a 1.08 um margin on each side
+     - 110.484 x 100.44 um
    * - macro column height
      - 2 x 42.0
      - 84 um
-   * - band along the spine edge
+   * - band along the spine edge, first estimate
      - 113 - 84
      - 29 um
-   * - bay between two macro columns
+   * - bay between two macro columns, first estimate
      - (126 - 3 x 16.72) / 2
      - 37.9 um
-   * - pins on the 126 um spine edge
+   * - pins on the spine edge
      - slice ports
      - 127
 
@@ -403,16 +413,16 @@ holds the top's logic and its four arrays.
      - Value
    * - plain channel between two slices
      - at most 10 um
-     - 8 um
+     - 8.316 um
    * - die width
-     - 2 x 126 + 8
-     - 260 um
+     - 2 x 110.484 + 8.316 (the channel on a whole site step)
+     - 229.284 um
    * - spine height
-     - from the crossing tracks below
-     - 60 um
+     - from the crossing tracks below, on whole 2.16 um steps
+     - 60.48 um
    * - die height
-     - 2 x 113 + 60
-     - 286 um
+     - 2 x 100.44 + 60.48
+     - 261.36 um
    * - tallest top macro
      - ``fakeregfile_64x64``
      - 28 um
