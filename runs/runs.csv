@@ -39,3 +39,4 @@ top_place_9,4_groute,-63.7,-36422.7,-46.0,0,,5986.1,zero overflow after 7 extra 
 top_place_10,3_place,3.3,0.0,-46.1,,,5986.1,as top_place_9 with the register files joined to the grid by M6 straps and M7 at 5.4 um; placement unchanged; both nets pass check_power_grid
 top_place_10,4_groute,-79.3,-32218.1,-46.0,0,,5986.1,zero overflow after 5 extra iterations; 546747 um of wire; early sign-off PARTIAL with lock placement exceptions constrained sdc passed
 slice_signoff_3,6_final,137.3,0.0,1.5,0,0,1723.0,rebuilt on the RTL with tied victim-order bits; whole signoff run: 25 checks pass; power and ir first failed on a bench order check in the workload run; after the bench fix ir drop VSS 0.501% against 0.5%
+slice_signoff_4,6_final,139.3,0.0,6.5,0,0,1723.0,M5 straps at 2.7 um pitch instead of 5.4; ir drop 0.190%; whole signoff run: SIGNOFF PASS pgdir_slice, 28 passed

@@ -14,8 +14,8 @@ payload arrays. It is made by `make readme-image` from `runs/pgdir_top_3_place.p
 
 ## Status
 
-Not signed off. The slice is routed to GDS, and its whole sign-off run passes every check
-but the static IR drop on VSS, which is 0.501% against 0.5% (run `slice_signoff_3`). The top is placed with the slice abstract at all four places
+Not signed off as a whole. The slice signs off: its whole run ends `SIGNOFF PASS
+pgdir_slice: 28 passed` (run `slice_signoff_4`). The top is placed with the slice abstract at all four places
 and globally routed; its clock tree, routing and sign-off are not done. Flat timing, the
 scan shift simulation, coverage at the top and the late ECO are not done.
 
@@ -31,21 +31,21 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | bench `workload` |
 | Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | bench `workload` |
 | Idle lookup latency, pin to pin | at most 11 cycles | 11 | bench `idle_latency` |
-| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_3` |
+| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_4` |
 | Top cells (estimate 16,000; ceiling 32,000) | | 39,205 from synthesis | `top_place_10` |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +137.3 ps (routed, extracted) | `slice_signoff_3` |
-| Slice hold slack, SS and FF | at least 0 | +1.5 ps at FF (routed, extracted) | `slice_signoff_3` |
-| Slice static IR drop | at most 0.5% | 0.501% on VSS (miss) | `slice_signoff_3` |
-| Slice clock-pin slew at TT | at most 60 ps | 34.6 ps | `slice_signoff_3` |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +139.3 ps (routed, extracted) | `slice_signoff_4` |
+| Slice hold slack, SS and FF | at least 0 | +6.5 ps at FF (routed, extracted) | `slice_signoff_4` |
+| Slice static IR drop | at most 0.5% | 0.190% | `slice_signoff_4` |
+| Slice clock-pin slew at TT | at most 60 ps | 34.1 ps | `slice_signoff_4` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
 | Top placed WNS at SS | at least -50 ps | +3.3 ps (ideal clocks) | `top_place_10` |
 | Top global route overflow at a 60 um spine | 0 | 0 | `top_place_10` |
 | SLVT share | at most 32% per level | slice 0%, top 1.0% | `slice_place_1`, `top_place_10` |
-| Slice DRC and LVS | clean | clean | `slice_signoff_3` |
+| Slice DRC and LVS | clean | clean | `slice_signoff_4` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top` |
-| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_3` |
+| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_4` |
 | Channels between slices | at most 10 um | 8.316 um | `top_place_10` |
 
 The figures above come from commit a1a35ee.
@@ -94,9 +94,8 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* The slice's static drop on VSS is 0.501% against 0.5%, at the clock root buffer. The
-  slice's hold slack at FF is 1.5 ps, less than the 5 ps that flat timing is expected to
-  need.
+* The slice's hold slack at FF is 6.5 ps, close to the 4 to 6 ps by which flat timing is
+  expected to read hold worse than the slice alone.
 * The top has no clock tree, routing, GDS or whole sign-off run yet, so every layout,
   timing and deck check of the top stands in `signoff/pending`. Its placed timing uses
   ideal clocks and the slice's Liberty views, which carry the slice's own 5% derate, so
