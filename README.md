@@ -48,7 +48,7 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_4` |
 | Channels between slices | at most 10 um | 8.316 um | `top_place_10` |
 
-The figures above come from commit a1a35ee.
+The figures above come from commit 0fe8bf8.
 
 ## Test command
 
