@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: ci-top top-synth top-place top-groute top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: ci-top top-synth top-place top-groute top-clock top-grt top-route top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -105,7 +105,10 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(GDS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+$(BUILD)/gds.sha256: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.sha256
 	@echo "make: GDS of $(DESIGN)"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
@@ -122,7 +125,10 @@ gds: $(BUILD)/6_final.gds
 # every corner's SPEF is the same extraction.
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/6_final.odb flow/lib/views.tcl $(SDC)
+$(BUILD)/views.sha256: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/lib/common.tcl flow/lib/views.tcl $(BLOCK_SETUP) $(SDC)
+
+$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/views.sha256
 	@mkdir -p $(BUILD)/views
 	cp $(SDC) $(BUILD)/views/$(DESIGN).sdc
 	@for corner in $(VIEW_CORNERS); do \
@@ -172,9 +178,12 @@ $(TOP)/1_synth.v: $(TOP)/synth.sha256
 	@echo "make: synthesis of pgdir_top"
 	DESIGN=pgdir_top yosys -c flow/pgdir_top/synth.tcl > $(TOP)/1_synth.log 2>&1 || (tail -20 $(TOP)/1_synth.log; exit 1)
 
+TOP_BASE := flow/lib/common.tcl flow/pgdir_top/setup.tcl flow/pgdir_top/common.tcl flow/constraints/pgdir_top.sdc
+SLICE_TIMING = $(SLICE_VIEWS)/pgdir_slice_slow.lib $(SLICE_VIEWS)/pgdir_slice_fast.lib
+
 $(TOP)/place.sha256: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $(TOP)/1_synth.v flow/pgdir_top/*.tcl flow/constraints/pgdir_top.sdc $(SLICE_VIEWS)/pgdir_slice.lef \
-	  $(SLICE_VIEWS)/pgdir_slice_slow.lib
+	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_BASE) flow/lib/scan.tcl flow/pgdir_top/floorplan.tcl flow/pgdir_top/pdn.tcl \
+	  flow/pgdir_top/place.tcl $(SLICE_VIEWS)/pgdir_slice.lef $(SLICE_TIMING)
 
 $(TOP)/3_place.odb: $(TOP)/place.sha256
 	@echo "make: floorplan and placement of pgdir_top"
@@ -184,6 +193,78 @@ $(TOP)/3_place.odb: $(TOP)/place.sha256
 $(TOP)/4_groute.odb: $(TOP)/3_place.odb
 	@echo "make: global route of pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/global_route.tcl > $(TOP)/4_groute.log 2>&1 || (tail -20 $(TOP)/4_groute.log; exit 1)
+
+# Clock tree: register trees, the trunk to the slices, and the balance between them
+$(TOP)/clock.sha256: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BASE) flow/lib/balance.tcl flow/pgdir_top/clock.tcl $(SLICE_TIMING) \
+	  $(SLICE_VIEWS)/pgdir_slice_slow.latency
+
+$(TOP)/4_cts.odb: $(TOP)/clock.sha256
+	@echo "make: clock tree of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/clock.tcl > $(TOP)/4_cts.log 2>&1 || (tail -20 $(TOP)/4_cts.log; exit 1)
+
+# Global route and repair, then detailed route and fill
+$(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_BASE) flow/pgdir_top/route.tcl $(SLICE_TIMING)
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
+	@echo "make: global route of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/route.tcl > $(TOP)/5_1_grt.log 2>&1 || (tail -20 $(TOP)/5_1_grt.log; exit 1)
+
+$(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BASE) flow/pgdir_top/detail_route.tcl
+
+$(TOP)/5_route.odb: $(TOP)/route.sha256
+	@echo "make: detailed route of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
+
+# Final database, DEF, netlist and extracted parasitics
+$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
+
+$(TOP)/6_final.odb: $(TOP)/final.sha256
+	@echo "make: final database of pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/final.tcl > $(TOP)/6_final.log 2>&1 || (tail -20 $(TOP)/6_final.log; exit 1)
+
+# GDS of the top with the slice's GDS merged in; the register files have no layout
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(abspath $(SLICE_VIEWS))/pgdir_slice.lef
+
+$(TOP)/gds.sha256: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb build/pgdir_slice/6_final.gds $(SLICE_VIEWS)/pgdir_slice.lef
+
+$(TOP)/6_final.gds: $(TOP)/gds.sha256
+	@echo "make: GDS of pgdir_top"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=pgdir_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(GDS_CELLS) $(abspath build/pgdir_slice/6_final.gds)" -rd seal_file="" \
+	  -rd out_file=$(TOP)/6_final.tmp.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || (tail -20 $(TOP)/6_gds.log; exit 1)
+	mv $(TOP)/6_final.tmp.gds $@
+
+# Hand-off views of the top, one corner a session
+$(TOP)/views.sha256: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_BASE) flow/pgdir_top/views.tcl \
+	  $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/pgdir_slice_$(corner).lib)
+
+$(TOP)/views/pgdir_top_slow.lib: $(TOP)/views.sha256
+	@mkdir -p $(TOP)/views
+	cp flow/constraints/pgdir_top.sdc $(TOP)/views/pgdir_top.sdc
+	cp $(TOP)/6_final.spef $(TOP)/views/pgdir_top.spef
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "make: $$corner views of pgdir_top"; \
+	  VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/pgdir_top/views.tcl \
+	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	done
+
+top-views: $(TOP)/views/pgdir_top_slow.lib
+top-clock: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/3_place.odb

@@ -89,3 +89,9 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# bumps on the M9 mesh, each rail on a 40 um grid; the two lines below are written by
+# scripts/power_sources.tcl from the floorplan's grid
+[power]
+sources.VDD = [["M9", 24.000, 40.000], ["M9", 24.000, 80.000], ["M9", 24.000, 120.000], ["M9", 24.000, 160.000], ["M9", 24.000, 200.000], ["M9", 24.000, 240.000], ["M9", 64.000, 40.000], ["M9", 64.000, 80.000], ["M9", 64.000, 120.000], ["M9", 64.000, 160.000], ["M9", 64.000, 200.000], ["M9", 64.000, 240.000], ["M9", 104.000, 40.000], ["M9", 104.000, 80.000], ["M9", 104.000, 120.000], ["M9", 104.000, 160.000], ["M9", 104.000, 200.000], ["M9", 104.000, 240.000], ["M9", 144.000, 40.000], ["M9", 144.000, 80.000], ["M9", 144.000, 120.000], ["M9", 144.000, 160.000], ["M9", 144.000, 200.000], ["M9", 144.000, 240.000], ["M9", 184.000, 40.000], ["M9", 184.000, 80.000], ["M9", 184.000, 120.000], ["M9", 184.000, 160.000], ["M9", 184.000, 200.000], ["M9", 184.000, 240.000], ["M9", 224.000, 40.000], ["M9", 224.000, 80.000], ["M9", 224.000, 120.000], ["M9", 224.000, 160.000], ["M9", 224.000, 200.000], ["M9", 224.000, 240.000]]
+sources.VSS = [["M9", 4.000, 20.000], ["M9", 4.000, 60.000], ["M9", 4.000, 100.000], ["M9", 4.000, 140.000], ["M9", 4.000, 180.000], ["M9", 4.000, 220.000], ["M9", 4.000, 260.000], ["M9", 44.000, 20.000], ["M9", 44.000, 60.000], ["M9", 44.000, 100.000], ["M9", 44.000, 140.000], ["M9", 44.000, 180.000], ["M9", 44.000, 220.000], ["M9", 44.000, 260.000], ["M9", 84.000, 20.000], ["M9", 84.000, 60.000], ["M9", 84.000, 100.000], ["M9", 84.000, 140.000], ["M9", 84.000, 180.000], ["M9", 84.000, 220.000], ["M9", 84.000, 260.000], ["M9", 124.000, 20.000], ["M9", 124.000, 60.000], ["M9", 124.000, 100.000], ["M9", 124.000, 140.000], ["M9", 124.000, 180.000], ["M9", 124.000, 220.000], ["M9", 124.000, 260.000], ["M9", 164.000, 20.000], ["M9", 164.000, 60.000], ["M9", 164.000, 100.000], ["M9", 164.000, 140.000], ["M9", 164.000, 180.000], ["M9", 164.000, 220.000], ["M9", 164.000, 260.000], ["M9", 204.000, 20.000], ["M9", 204.000, 60.000], ["M9", 204.000, 100.000], ["M9", 204.000, 140.000], ["M9", 204.000, 180.000], ["M9", 204.000, 220.000], ["M9", 204.000, 260.000]]

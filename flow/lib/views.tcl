@@ -61,7 +61,16 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the timing model of this corner
+# Write the registers' mean clock latency, which the level above balances its own tree to
+set latency [mean_clock_arrival clk]
+set file [open $views/${design}_$corner.latency w]
+puts $file [format "%.1f" $latency]
+close $file
+puts [format "views: mean register clock latency %.1f ps" $latency]
+
+# Write the timing model of this corner without the OCV derate. The level above derates the
+# block's arcs again, so a derated model would count the block's variation twice.
+unset_timing_derate
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"
 

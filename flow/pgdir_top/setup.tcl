@@ -42,3 +42,18 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 12
+set hold_margin 10
+
+# Routing and fill
+set route_hold_margin 20
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

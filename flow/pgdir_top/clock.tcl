@@ -1,0 +1,231 @@
+# Top clock tree stage
+
+source flow/pgdir_top/common.tcl
+source flow/lib/balance.tcl
+set ::env(FLOW_STAGE) clock
+top_load 3_place
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+# Take the slices' and the arrays' clock pins off their nets. The tree builder would put them on
+# a macro tree of their own, and the slices need the trunk instead.
+set slice_clock_pins {}
+set array_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$master getName] eq "pgdir_slice"} {
+      lappend slice_clock_pins $pin_name
+    } else {
+      lappend array_clock_pins [list $pin_name [$net getName]]
+    }
+    disconnect_pin [$net getName] [get_pins $pin_name]
+  }
+}
+puts "clock: [llength $slice_clock_pins] slice and [llength $array_clock_pins] array clock pins taken off the tree"
+
+# Build the register trees of clk and ring_clk at the slow corner
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+
+# List the tree's buffers that drive registers below a net
+proc top_leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || ![string match BUF* [$master getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      foreach load [$output getITerms] {
+        set load_master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [$load_master isSequential] && ![$load_master isBlock]} {
+          lappend leaves $inst
+          break
+        }
+      }
+      lappend nets $output
+    }
+  }
+  return $leaves
+}
+
+# Hang each array clock pin on the register tree, one level above its nearest leaf buffer,
+# through a buffer beside the pin. The pin's 25 fF and the longer wire make that buffer slower
+# than a leaf, so a pin fed beside a leaf would be clocked late.
+set index 0
+foreach item $array_clock_pins {
+  lassign $item pin_name net_name
+  set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$block findNet $net_name]
+  set leaves [top_leaf_buffers $net]
+  if {![llength $leaves]} {
+    error "clock: no leaf buffer below $net_name for $pin_name"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+  set feed [[$leaf findITerm A] getNet]
+  set driver [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set feed [[$driver findITerm A] getNet]
+  }
+  set box [[$pin getInst] getBBox]
+  set offset [expr {($macro_halo_x + 0.5) * $dbu}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {([$box xMin] - $offset) / double($dbu)}]
+  } else {
+    set x [expr {([$box xMax] + $offset) / double($dbu)}]
+  }
+  connect_pin [$feed getName] [get_pins $pin_name]
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list $pin_name] \
+    -location [list $x [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_array_$index -net_name clk_array_$index
+  puts [format "clock: %s on %s beside %s, %.1f um from it" $pin_name [$feed getName] [$leaf getName] \
+    [expr {[lindex $best 0] / double($dbu)}]]
+  incr index
+}
+
+# Build the trunk along the spine's centre line. The port feeds a repeater, then a split point
+# midway between the west and east slice clock pins, and a tap buffer at each pin column drives
+# the north and south slice pins, which lie on one vertical line. The register tree hangs on the
+# split point, so it shares the trunk's first two stages with the slices.
+set clock_port_net [[$block findBTerm clk] getNet]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [[$row getBBox] yMin] [[$row getBBox] yMax]
+}
+set centre_y [expr {([tcl::mathfunc::min {*}$rows] + [tcl::mathfunc::max {*}$rows]) / 2.0 / $dbu}]
+set columns {}
+foreach pin_name $slice_clock_pins {
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  dict lappend columns [expr {round($x / 10.0) * 10 / double($dbu)}] $pin_name
+}
+if {[dict size $columns] != 2} {
+  error "clock: slice clock pins stand in [dict size $columns] columns, not 2"
+}
+set column_x [lsort -real [dict keys $columns]]
+set split_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set register_roots {}
+foreach iterm [$clock_port_net getITerms] {
+  lappend register_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+foreach pin_name $slice_clock_pins {
+  connect_pin [$clock_port_net getName] [get_pins $pin_name]
+}
+insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [concat $register_roots $slice_clock_pins] \
+  -location [list [expr {$split_x / 2}] $centre_y] -buffer_name clk_trunk_repeater -net_name clk_trunk_0
+insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [concat $register_roots $slice_clock_pins] \
+  -location [list $split_x $centre_y] -buffer_name clk_trunk_split -net_name clk_trunk_1
+set index 0
+foreach x $column_x {
+  insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [dict get $columns $x] \
+    -location [list $x $centre_y] -buffer_name clk_trunk_tap_$index -net_name clk_trunk_tap_$index
+  incr index
+}
+
+# Give the trunk twice the width and spacing of a signal wire, from the slice pins up to the port
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_nets {}
+set tap_inputs {}
+foreach pin_name $slice_clock_pins {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set tap [[$net getFirstOutput] getInst]
+  lappend tap_inputs [$tap getName]/A
+  while {$net ne $clock_port_net && $net ni $trunk_nets} {
+    lappend trunk_nets $net
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+}
+set tap_inputs [lsort -unique $tap_inputs]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock: trunk nets [lmap net $trunk_nets {$net getName}]"
+
+# Bring the gated branches level with the latest one
+set_propagated_clock [all_clocks]
+set_placement_padding -global -left 1 -right 1
+if {[catch {balance_clock_gates $clock_delay_buffer $clock_balance_tolerance 12} message]} {
+  puts "clock: gate balancing stopped: $message"
+}
+
+# Delay the register tree or the slices' taps until the top's registers are clocked with the
+# slices' registers, whose latency is the trunk's arrival at the slice pin plus the slices' own
+# mean register latency from their views
+proc top_slice_pin_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin_name $pins {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk slow]}]
+  }
+  return [expr {$sum / [llength $pins] * 1e12}]
+}
+set file [open $slice_views/pgdir_slice_slow.latency]
+set slice_latency [string trim [read $file]]
+close $file
+set count 0
+for {set round 0} {$round < 30} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set target [expr {[top_slice_pin_arrival $slice_clock_pins] + $slice_latency}]
+  puts [format "clock: round %d, register mean %.1f ps, slice registers %.1f ps" $round $mean $target]
+  if {abs($mean - $target) <= $clock_balance_tolerance} break
+  if {$mean < $target} {
+    set loads $register_roots
+  } else {
+    set loads $tap_inputs
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads \
+    -location [list $split_x [expr {$centre_y + 2.0}]] -buffer_name clk_delay_$count -net_name clk_delay_$count
+  incr count
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock: $count delay buffers between the register tree and the slices"
+report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build/reports/4_1_clock_paths.rpt
+
+# Reload the constraints so that port budgets count from the built tree
+set ::clock_tree_built 1
+flow_read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -digits 1
+flow_report 4_1_tree
+write_db $build/4_1_tree.odb
+
+# Repair setup, then hold at both corners with a margin for flat timing
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+utl::redirectFileBegin $build/reports/4_cts_clock.rpt
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+utl::redirectFileEnd
+flow_save 4_cts

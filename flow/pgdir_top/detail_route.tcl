@@ -1,0 +1,20 @@
+# Top detailed route and fill
+
+source flow/pgdir_top/common.tcl
+set ::env(FLOW_STAGE) route
+set ::clock_tree_built 1
+top_load 5_1_grt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Detailed route
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+
+# Fill every row gap
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build/5_route.odb
+puts "flow: wrote $build/5_route.odb"

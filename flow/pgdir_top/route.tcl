@@ -1,0 +1,38 @@
+# Top global route and repair
+
+source flow/pgdir_top/common.tcl
+set ::env(FLOW_STAGE) route
+set ::clock_tree_built 1
+top_load 4_cts
+
+# Route signals on M2 to M7 at the stock adjustment. The slice's 0.25 stopped the router here
+# with GRT-0229, an edge usage of 65535, during its overflow iterations.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_placement_padding -global -left 1 -right 1
+set_wire_rc -clock -layer M5
+
+# Global route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+flow_report 5_1_route_before_repair
+
+# Repair slew and capacitance on routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair setup, then hold. Global-route parasitics read hold better than the extracted ones, so
+# the margin here is wider than after the tree.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+flow_save 5_1_grt
