@@ -30,6 +30,10 @@ step reference_model python3 -m unittest model/test_pgdir_ref.py
 step signoff_top_function signoff run signoff/pgdir_top.toml --only lock,design,bench --out build/ci/signoff_top
 step signoff_slice_function signoff run signoff/pgdir_slice.toml --only lock,design,bench --out build/ci/signoff_slice
 
+# Coverage of lines and branches at both levels
+step coverage_top signoff run signoff/pgdir_top.toml --only coverage --out build/ci/coverage_top
+step coverage_slice signoff run signoff/pgdir_slice.toml --only coverage --out build/ci/coverage_slice
+
 # Four-state reset check with Icarus
 step fourstate sh scripts/check_fourstate.sh
 
