@@ -40,3 +40,7 @@ top_place_10,3_place,3.3,0.0,-46.1,,,5986.1,as top_place_9 with the register fil
 top_place_10,4_groute,-79.3,-32218.1,-46.0,0,,5986.1,zero overflow after 5 extra iterations; 546747 um of wire; early sign-off PARTIAL with lock placement exceptions constrained sdc passed
 slice_signoff_3,6_final,137.3,0.0,1.5,0,0,1723.0,rebuilt on the RTL with tied victim-order bits; whole signoff run: 25 checks pass; power and ir first failed on a bench order check in the workload run; after the bench fix ir drop VSS 0.501% against 0.5%
 slice_signoff_4,6_final,139.3,0.0,6.5,0,0,1723.0,M5 straps at 2.7 um pitch instead of 5.4; ir drop 0.190%; whole signoff run: SIGNOFF PASS pgdir_slice, 28 passed
+top_place_11,3_place,2.1,0.0,-48.5,,,5986.0,as top_place_10 with slice views written without the slice's derate; 43086 cells; SLVT 0.9%
+top_clock_1,4_1_tree,-244.3,-107618.4,-169.4,,,6097.2,stock obstruction handling put every H-tree buffer on the die's east edge; register latency 629 ps at SS; leaf nets up to 134 um; stopped
+top_clock_2,4_1_tree,-125.1,-15298.9,-59.6,,,6087.3,tree built without obstruction handling; register latency 306 ps before balancing; top registers 500.8 ps and slice registers 492.7 ps at SS after 4 delay buffers
+top_clock_2,4_cts,-60.8,-123.3,8.1,,,6432.9,after setup and hold repair at both corners; 48373 cells; misses on ingress inputs behind hold buffers and on two clock gate enables

@@ -33,11 +33,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $slice_clock_pins] slice and [llength $array_clock_pins] array clock pins taken off the tree"
 
-# Build the register trees of clk and ring_clk at the slow corner
+# Build the register trees of clk and ring_clk at the slow corner. The builder's obstruction
+# handling moved every H-tree buffer to the die's east edge, because the slices cover the die
+# above and below the spine, which doubled the latency and stretched leaf nets to 110 um. The
+# spine is free of obstructions but for the arrays, so the tree is built without it.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -no_obstruction_aware -repair_clock_nets
 
 # List the tree's buffers that drive registers below a net
 proc top_leaf_buffers {net} {

@@ -14,9 +14,15 @@ set_wire_rc -clock -layer M5
 
 # Global route
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set report $build/reports/5_1_congestion.rpt
+file delete -force $report
+global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
 estimate_parasitics -global_routing
 flow_report 5_1_route_before_repair
+if {[file exists $report] && [file size $report] > 0} {
+  write_db $build/5_1_congested.odb
+  error "route: global route left overflow, see $report"
+}
 
 # Repair slew and capacitance on routed wires
 repair_design
