@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: ci-top top-synth top-place top-groute top-clock top-grt top-route top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: signoff ci-top top-synth top-place top-groute top-clock top-grt top-route top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -288,6 +288,10 @@ ci-top: $(TOP)/1_synth.v
 # Every check that CI runs, with a count of passed and failed steps
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS, the sign-off command on each and the project's own level checks, outside CI
+signoff:
+	bash scripts/signoff.sh
 
 # Protocol models, outside CI
 model:

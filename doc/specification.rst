@@ -495,6 +495,17 @@ The top's registers are balanced to the slices' insertion delay, so the register
 two sides of the boundary are clocked within 30 ps of each other. SRAM clock pins hang
 on the register tree. ``ring_clk`` has a small tree in the ring stop at the west end.
 
+The slice's hand-off views give the mean clock latency of its registers at each corner
+(245.3 ps at SS for the slice views written from run ``slice_signoff_4``). The top's clock
+stage builds the register trees of ``clk`` and ``ring_clk`` first, with clusters of at
+most 20 sinks within 40 um, and hangs each register file's clock pins one level above its
+nearest leaf buffer. It then builds the trunk: a repeater midway between the port and the
+split point, the split point midway between the two slice pin columns, and one tap buffer
+for each column, on nets of twice the signal width and spacing. The register tree hangs on
+the split point. Finally the flow compares the top's mean register latency at SS with the
+trunk's arrival at the slice pins plus the slice's own latency, and inserts delay buffers
+ahead of the register tree or ahead of the taps until the two agree within 12 ps.
+
 Clock gates sit behind the clock gate wrapper, and ``scan_en`` drives their test enable,
 so each gated clock runs during scan shift. In ``shift`` both clocks run at 10 ns from
 the tester and are timed as related clocks.

@@ -55,14 +55,22 @@ The figures above come from commit 0fe8bf8.
     make ci
 
 It runs `scripts/ci.sh`, which prints each step and closes with a count of passed and
-failed steps: the reference model's own test, `signoff run --only lock,design,bench` at both
-levels, the four-state reset check, the slice flow through global placement with its design
+failed steps: the reference model's own test, `signoff run --only lock,design,bench` and
+`--only coverage` at both levels, the four-state reset check, the slice flow through global placement with its design
 and floorplan checks and `signoff run --early`, the top's early sign-off on its synthesized
 netlist, and mutants at both levels. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make gds views DESIGN=pgdir_slice` builds the slice to GDS and its hand-off
-views (about 40 minutes on 8 threads), `make place DESIGN=pgdir_top` places the top with
-the slice's views, and `make model` runs the two Murphi models (about two minutes).
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make gds views DESIGN=pgdir_slice` | the slice to GDS and its hand-off views (about 40 minutes on 8 threads) |
+| `make top-gds top-views` | the top around the slice's views: placement, clock tree, routing, GDS and hand-off views |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each level, the scan shift simulation and the project's level scripts (hours, outside CI) |
+| `make model` | the two Murphi models (about two minutes) |
+
+`scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
+netlists in Icarus and checks each of the 40 top segments and the 8 slice chains.
 
 ## Tools
 
