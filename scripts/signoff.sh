@@ -34,6 +34,8 @@ step signoff_top signoff run signoff/pgdir_top.toml -j "$jobs"
 # Run the project's own checks
 step scan_shift bash scripts/scan_shift.sh
 step fourstate sh scripts/check_fourstate.sh
+step flat_timing bash scripts/flat_timing.sh --jobs 4
+step levels openroad -no_init -exit scripts/check_levels.tcl
 
 echo "signoff: summary"
 echo "$passed passed, $failed failed"
