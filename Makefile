@@ -216,7 +216,7 @@ $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 
 $(TOP)/5_route.odb: $(TOP)/route.sha256
 	@echo "make: detailed route of pgdir_top"
-	$(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
+	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
 # Final database, DEF, netlist and extracted parasitics
 $(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
