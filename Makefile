@@ -226,22 +226,26 @@ $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/final.tcl > $(TOP)/6_final.log 2>&1 || (tail -20 $(TOP)/6_final.log; exit 1)
 
-# GDS of the top with the slice's GDS merged in; the register files have no layout
+# GDS of the top, streamed with the slice as an empty cell, then merged with the slice's GDS;
+# the register files have no layout
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(abspath $(SLICE_VIEWS))/pgdir_slice.lef
 
 $(TOP)/gds.sha256: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb build/pgdir_slice/6_final.gds $(SLICE_VIEWS)/pgdir_slice.lef
+	@$(STAMP) $@ $(TOP)/6_final.odb build/pgdir_slice/6_final.gds $(SLICE_VIEWS)/pgdir_slice.lef scripts/merge_gds.py
 
 $(TOP)/6_final.gds: $(TOP)/gds.sha256
 	@echo "make: GDS of pgdir_top"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=pgdir_top -rd in_def=$(TOP)/6_final.def \
-	  -rd in_files="$(GDS_CELLS) $(abspath build/pgdir_slice/6_final.gds)" -rd seal_file="" \
-	  -rd out_file=$(TOP)/6_final.tmp.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	GDS_ALLOW_EMPTY='fake.*|pgdir_slice' klayout -zz -rd design_name=pgdir_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(TOP)/6_top_only.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || (tail -20 $(TOP)/6_gds.log; exit 1)
+	klayout -zz -rd top_gds=$(TOP)/6_top_only.gds -rd block_gds=build/pgdir_slice/6_final.gds \
+	  -rd block_cell=pgdir_slice -rd out_gds=$(TOP)/6_final.tmp.gds -r scripts/merge_gds.py >> $(TOP)/6_gds.log 2>&1 \
+	  || (tail -20 $(TOP)/6_gds.log; exit 1)
 	mv $(TOP)/6_final.tmp.gds $@
 
 # Hand-off views of the top, one corner a session

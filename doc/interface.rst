@@ -293,7 +293,8 @@ Snoops
 
 A snoop asks one host to give up or downgrade its copy of a page. The subsystem sends a
 snoop only while it holds a credit. Its credit count is 8 after ``rst_n`` and gains one
-for each ``snp_credit`` pulse. Every snoop gets one response.
+for each ``snp_credit`` pulse up to 15. A pulse that arrives while 15 credits are held,
+and no snoop is sent in that cycle, is lost. Every snoop gets one response.
 
 .. list-table:: Snoop word (``snp_data``)
    :header-rows: 1
@@ -389,7 +390,8 @@ The ring carries one frame at a time: the configuration master sends a request f
 waits for its response frame before it sends the next one. A frame is six bytes on six
 consecutive ``ring_clk`` cycles with ``ring_in_valid`` high, and at least one cycle with
 valid low separates two frames. A cycle with valid low in the middle of a frame ends it,
-and the partial frame is dropped.
+and the partial frame is dropped. A burst of more than six bytes breaks the frame rule,
+and what the ring stop does with it is not specified.
 
 .. list-table:: Frame
    :header-rows: 1

@@ -833,3 +833,14 @@ Icarus in which no control output is unknown after reset, and a flat timing run 
 both levels with each level's extracted parasitics. Note that the passing-bus stages take
 no reset, so the four-state simulation must drive ``pass_in_valid`` for at least three
 cycles before it checks ``pass_out_valid``.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` and the array models in ``macros/`` are frozen at commit ``f3e2b7e``,
+the last commit that changed them. Coverage over the benches is 99.8% of lines and 99.1%
+of branches at the top and 100% and 99.3% in the slice, against bars of 90%, and CI runs
+coverage at both levels. After the freeze, an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit names that reason. The late
+change of the victim rule is made as an ECO on the routed slice and leaves the frozen RTL
+as it is.

@@ -44,3 +44,6 @@ top_place_11,3_place,2.1,0.0,-48.5,,,5986.0,as top_place_10 with slice views wri
 top_clock_1,4_1_tree,-244.3,-107618.4,-169.4,,,6097.2,stock obstruction handling put every H-tree buffer on the die's east edge; register latency 629 ps at SS; leaf nets up to 134 um; stopped
 top_clock_2,4_1_tree,-125.1,-15298.9,-59.6,,,6087.3,tree built without obstruction handling; register latency 306 ps before balancing; top registers 500.8 ps and slice registers 492.7 ps at SS after 4 delay buffers
 top_clock_2,4_cts,-60.8,-123.3,8.1,,,6432.9,after setup and hold repair at both corners; 48373 cells; misses on ingress inputs behind hold buffers and on two clock gate enables
+top_route_1,5_1_grt,-54.5,-344.5,11.5,0,,6744.4,global route at the stock adjustment; 52563 cells after repair; 4190 more hold buffers
+top_route_1,5_route,,,,,,,detailed route on 8 threads stopped in its third iteration (88334 then 58584 violations)
+top_route_2,5_route,,,,,43201,,detailed route bounded at -droute_end_iter 4 on 12 threads: 88334 58584 59670 45804 43201 violations; 107.6 minutes; markers at the west edge, the east edge and beside the east register files

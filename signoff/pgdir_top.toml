@@ -1,6 +1,9 @@
 include = "signoff/pgdir_top.limits.toml"
 design = "designs/pgdir_top.json"
 
+# the top holds about 50,000 cells and four slices, so every tool gets three times its time-out
+patience = 3
+
 # where the slice's abstract and timing views are read from; -D slice_views=... for another set
 [vars]
 slice_views = "build/pgdir_slice/views"
@@ -89,6 +92,51 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# reserved fields of the completion and snoop words, driven to zero as the interface guide's word tables give
+[[allow]]
+what = "constant_output"
+names = ["snp_data[5]", "cpl0_data[22]", "cpl0_data[23]", "cpl0_data[27]", "cpl0_data[28]", "cpl0_data[29]", "cpl0_data[30]", "cpl0_data[31]", "cpl0_data[63]", "cpl1_data[22]", "cpl1_data[23]", "cpl1_data[27]", "cpl1_data[28]", "cpl1_data[29]", "cpl1_data[30]", "cpl1_data[31]", "cpl1_data[63]", "snp_data[11]", "snp_data[12]", "snp_data[13]", "snp_data[14]", "snp_data[15]", "snp_data[47]", "snp_data[48]", "snp_data[49]", "snp_data[50]", "snp_data[51]", "snp_data[52]", "snp_data[53]", "snp_data[54]", "snp_data[55]", "snp_data[56]", "snp_data[57]", "snp_data[58]", "snp_data[59]", "snp_data[60]", "snp_data[61]", "snp_data[62]", "snp_data[63]"]
+reason = "reserved bits of the completion and snoop words are zero by the interface's word formats, and the upper bit of the snoop kind is zero since only kinds 0 and 1 exist"
+
+# reserved bits and the host field of the snoop response word
+[[allow]]
+what = "unread_input"
+names = ["snp_rsp_data[5]", "snp_rsp_data[6]", "snp_rsp_data[7]", "snp_rsp_data[8]", "snp_rsp_data[9]", "snp_rsp_data[10]", "snp_rsp_data[11]", "snp_rsp_data[12]", "snp_rsp_data[13]", "snp_rsp_data[14]", "snp_rsp_data[15]", "snp_rsp_data[16]", "snp_rsp_data[17]", "snp_rsp_data[18]", "snp_rsp_data[19]", "snp_rsp_data[20]", "snp_rsp_data[21]", "snp_rsp_data[22]", "snp_rsp_data[23]", "snp_rsp_data[24]", "snp_rsp_data[25]", "snp_rsp_data[26]", "snp_rsp_data[27]", "snp_rsp_data[28]", "snp_rsp_data[29]", "snp_rsp_data[30]", "snp_rsp_data[31]"]
+reason = "bits 31:9 of the snoop response word are reserved and ignored, and a response is matched to its snoop by its entry alone, so the host field is not read"
+
+# clock-domain crossings between clk and ring_clk, all inside the ring stop
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_core_handshake.state", "u_ring_stop.u_request_fifo.read_gray", "u_ring_stop.u_request_fifo.write_gray", "u_ring_stop.u_response_fifo.read_gray", "u_ring_stop.u_response_fifo.write_gray", "u_ring_stop.u_ring_handshake.state"]
+reason = "the Gray-coded FIFO pointers and the reset handshake states pass two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_response_fifo.entry0", "u_ring_stop.u_response_fifo.entry1"]
+to = ["u_ring_stop.u_link.out_data", "u_ring_stop.u_link.send_bytes"]
+reason = "response FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_request_fifo.entry0", "u_ring_stop.u_request_fifo.entry1"]
+to = ["u_ring_stop.u_chain.out_data"]
+reason = "request FIFO words are read only after the synchronized write pointer shows them written"
+
+# asynchronous resets, each into the synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchronizer"
 
 # bumps on the M9 mesh, each rail on a 40 um grid; the two lines below are written by
 # scripts/power_sources.tcl from the floorplan's grid

@@ -15,6 +15,19 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# Rename each net that has the name of an instance. insert_buffer appends one number to
+# both names that the clock stage gives it, and a netlist reader refuses a cell and a wire
+# of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that had an instance's name"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 global_connect
 write_db $build/6_final.odb
