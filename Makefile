@@ -280,9 +280,9 @@ top-early: $(TOP)/3_place.odb
 top-image: $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=pgdir_top SLICE_VIEWS=$(SLICE_VIEWS) openroad -no_init -no_splash -exit -gui flow/pgdir_top/image.tcl
 
-# Small picture of the placed top for the README (ImageMagick)
+# Small picture of the routed top for the README (ImageMagick)
 readme-image:
-	convert runs/pgdir_top_3_place.png -resize 420x doc/pgdir_top_small.png
+	convert runs/pgdir_top_6_final.png -resize 420x doc/pgdir_top_small.png
 
 # Early sign-off of the top on its synthesized netlist; CI builds no slice views, so the
 # slice's paths are judged in the whole runs only

@@ -47,3 +47,6 @@ top_clock_2,4_cts,-60.8,-123.3,8.1,,,6432.9,after setup and hold repair at both 
 top_route_1,5_1_grt,-54.5,-344.5,11.5,0,,6744.4,global route at the stock adjustment; 52563 cells after repair; 4190 more hold buffers
 top_route_1,5_route,,,,,,,detailed route on 8 threads stopped in its third iteration (88334 then 58584 violations)
 top_route_2,5_route,,,,,43201,,detailed route bounded at -droute_end_iter 4 on 12 threads: 88334 58584 59670 45804 43201 violations; 107.6 minutes; markers at the west edge, the east edge and beside the east register files
+top_route_2,6_final,-114.6,-46359.6,-13.2,,40538,6744.4,extracted; six clock nets renamed; GDS merged with the slice's
+top_signoff_1,6_final,-114.6,,-291.6,,40538,6690.4,whole signoff run: 10 passed; open equiv rtl routing ir drc lvs slack clocks electrical (structure and crossings pass after listing reserved bits and crossings); IR drop 14.24%; scan shift 40 segments pass; flat timing fails
+slice_signoff_5,6_final,139.3,0.0,6.5,0,0,1727.9,whole signoff run at the default folder on the GDS of slice_signoff_4 with views written without the derate: SIGNOFF PASS pgdir_slice 27 passed

@@ -16,3 +16,21 @@ pgdir_slice,setup_slack_ns,0.139277
 pgdir_slice,synth_cells,8798
 pgdir_slice,timed_endpoints,7958
 pgdir_slice,wire_length_um,88048.4
+pgdir_top,bench_idle_latency_cycles,11
+pgdir_top,bench_lookups_per_kcycle,2000
+pgdir_top,bench_random_lookups_per_kcycle,1493
+pgdir_top,bench_slice_lookups_per_kcycle,500
+pgdir_top,bench_slow_snoop_lookups_per_kcycle,1553
+pgdir_top,cell_area_um2,6690.44
+pgdir_top,core_area_um2,59925.7
+pgdir_top,die_area_um2,59925.7
+pgdir_top,excepted_endpoints,184
+pgdir_top,exceptions,8
+pgdir_top,hold_slack_ns,-0.291625
+pgdir_top,max_delays_ns,15
+pgdir_top,period_ns,1
+pgdir_top,power_mw,183.013
+pgdir_top,setup_slack_ns,-0.11462
+pgdir_top,synth_cells,39197
+pgdir_top,timed_endpoints,30054
+pgdir_top,wire_length_um,588027

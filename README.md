@@ -6,18 +6,25 @@ one owns it, and it recalls or downgrades a page by snooping its holders before 
 conflicting request. It is built in ASAP7 at 1.0 GHz as a top level, `pgdir_top`, that
 holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRAM macros.
 
-![The placed top with its four slices](doc/pgdir_top_small.png)
+![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the placed top: the four slice abstracts (north pair at R0, south pair
-at MX) and the spine between them with the top's logic, its two replay arrays and its two
-payload arrays. It is made by `make readme-image` from `runs/pgdir_top_3_place.png`.
+The picture shows the routed top (run `top_route_2`): the four slices (north pair at R0,
+south pair at MX) and the spine between them with the top's logic, its two replay arrays
+and its two payload arrays. It is made by `make readme-image` from
+`runs/pgdir_top_6_final.png`.
 
 ## Status
 
 Not signed off as a whole. The slice signs off: its whole run ends `SIGNOFF PASS
-pgdir_slice: 28 passed` (run `slice_signoff_4`). The top is placed with the slice abstract at all four places
-and globally routed; its clock tree, routing and sign-off are not done. Flat timing, the
-scan shift simulation, coverage at the top and the late ECO are not done.
+pgdir_slice: 27 passed` (run `slice_signoff_5`, on the GDS of `slice_signoff_4`). The top
+has a clock tree, a detailed route bounded at five iterations, a GDS with the slice merged
+in, hand-off views and a whole sign-off run (`top_signoff_1`), which fails. Its open items
+stand in `signoff/pending`: routing, DRC and LVS from the unfinished route, static drop,
+slack, clock slew, slew, and the netlist comparisons. The scan shift simulation passes on
+the final netlists of both levels; flat timing runs and fails. The late ECO is not done.
+
+The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
+change after it names the report, review finding or failing test that calls for it.
 
 ## Targets and results
 
@@ -32,23 +39,34 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | bench `workload` |
 | Idle lookup latency, pin to pin | at most 11 cycles | 11 | bench `idle_latency` |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_4` |
-| Top cells (estimate 16,000; ceiling 32,000) | | 39,205 from synthesis | `top_place_10` |
+| Top cells (estimate 16,000; ceiling 32,000) | synthesis at most 1.5 times the ceiling | 39,197 from synthesis, 34,989 without buffers and ties | `top_signoff_1` |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +139.3 ps (routed, extracted) | `slice_signoff_4` |
 | Slice hold slack, SS and FF | at least 0 | +6.5 ps at FF (routed, extracted) | `slice_signoff_4` |
+| Top setup slack, SS, func | at least 0 | -114.6 ps (routed with violations, extracted) | `top_signoff_1` |
+| Top hold slack, func / shift | at least 0 | -12.5 ps at FF / -291.6 ps at SS | `top_signoff_1` |
+| Top static IR drop | at most 1.5% | 14.24% (VDD) | `top_signoff_1` |
+| Top clock-pin slew at TT | at most 60 ps | 100.7 ps | `top_signoff_1` |
+| Top router violations, DRC, LVS | clean | 40,538; 51,983 markers; 449 shorts | `top_signoff_1` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 507.4 ps; 30.6 to 35.1 ps from the slices' registers in flat timing | `top_signoff_1`, `scripts/flat_timing.sh` |
+| Flat timing across both levels | no negative slack | setup -114.6 ps inside the top, hold -18.0 ps slice to top at FF | `scripts/flat_timing.sh` on `top_route_2` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
 | Slice static IR drop | at most 0.5% | 0.190% | `slice_signoff_4` |
 | Slice clock-pin slew at TT | at most 60 ps | 34.1 ps | `slice_signoff_4` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
-| Top placed WNS at SS | at least -50 ps | +3.3 ps (ideal clocks) | `top_place_10` |
-| Top global route overflow at a 60 um spine | 0 | 0 | `top_place_10` |
-| SLVT share | at most 32% per level | slice 0%, top 1.0% | `slice_place_1`, `top_place_10` |
+| Top placed WNS at SS | at least -50 ps | +2.1 ps (ideal clocks) | `top_place_11` |
+| Top global route overflow at a 60 um spine | 0 | 0 at the stock adjustment; 0.25 shows overflow at the west edge | `top_route_1` |
+| SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_4` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top` |
-| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_4` |
-| Channels between slices | at most 10 um | 8.316 um | `top_place_10` |
+| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top`, `top_signoff_1` |
+| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_5`, CI `coverage_slice` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_1`, CI `coverage_top` |
+| Channels between slices | at most 10 um | 8.316 um | `scripts/check_levels.tcl` on `top_route_2` |
 
-The figures above come from commit 0fe8bf8.
+The slice figures come from commit 0fe8bf8 and the top figures from commit 32d8b93, with
+the top's detailed route and sign-off run described in `runs/pgdir_top_route.rst` and
+`runs/pgdir_top_signoff_1.rst`.
 
 ## Test command
 
@@ -102,21 +120,28 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* The slice's hold slack at FF is 6.5 ps, close to the 4 to 6 ps by which flat timing is
-  expected to read hold worse than the slice alone.
-* The top has no clock tree, routing, GDS or whole sign-off run yet, so every layout,
-  timing and deck check of the top stands in `signoff/pending`. Its placed timing uses
-  ideal clocks and the slice's Liberty views, which carry the slice's own 5% derate, so
-  slice arcs are derated twice at the top.
-* The top synthesizes to 39,205 cells against the estimate of 16,000. The per-entry snoop
+* The top's detailed route did not converge. It was bounded at five iterations and left
+  40,538 violations, most at the west edge, where the passing bus's west stage and the
+  hold buffers of its inputs crowd the rows beside the pins. The global route at the stock
+  adjustment hid this; at the platform's 0.25 it shows the same places. The next pass
+  needs a larger west stage region and a global route at 0.25 with no overflow before the
+  detailed route.
+* The top's static drop is 14.2%. The 1.6 um M8 and M9 straps, fed at one point per bump,
+  are the likely cause; wider straps and pads were not tried.
+* The top's port registers are clocked about 500 ps after the port, and with 5% derates on
+  each side every input path loses about 50 ps, which took 8,900 hold buffers and leaves
+  the ingress inputs short of setup.
+* Shift-mode hold misses of 292 ps on the ring stop's crossings: the flow repairs hold with
+  the func constraints only, where the two clocks are unrelated.
+* The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, and rtl also
+  sees 8 Gray pointer registers of the ring stop's FIFOs, which are not yet diagnosed.
+* CI takes about 25 minutes, over its aim of 20, since coverage runs at both levels.
+* The top synthesizes to 39,197 cells against the estimate of 16,000. The per-entry snoop
   fields (about 9,000 cells) and the exact waiting keys of the replay queue are the largest
   parts.
 * The slice synthesizes to 8,798 cells against the estimate of 24,000 at the largest
   accepted way count, so the slice outline (110.5 by 100.4 um) is smaller than the plan's
   first estimate and the top's die follows it.
-* Flat timing across both levels, the scan shift simulation through every chain,
-  coverage at the top and the hand-off views of the top are not done. The scan chains of
-  the top were checked only by tracing nets.
 * The Murphi pipeline model is smaller than the design: it does not reach two slices, a
   slice out of credits, a full table while a set is free or more than one snoop per
   transaction. It also hands out match ports with one shared turn, where the RTL keeps a
