@@ -495,8 +495,41 @@ The top's registers are balanced to the slices' insertion delay, so the register
 two sides of the boundary are clocked within 30 ps of each other. SRAM clock pins hang
 on the register tree. ``ring_clk`` has a small tree in the ring stop at the west end.
 
-The slice's hand-off views give the mean clock latency of its registers at each corner
-(245.3 ps at SS for the slice views written from run ``slice_signoff_4``). The top's clock
+Inside the slice, ``clk`` reaches each gated register through a root buffer near the spine
+edge, its clock gate, one driver for the gate and a leaf buffer for each cluster of at most
+36 registers, all BUFx16f. Each gate stands beside its driver at the centre of its leaves.
+The ungated registers hang on the clock pin through a driver of their own, delayed to within
+12 ps of the gated branches. The five arrays have a branch of their own from the clock pin,
+a buffer at the gates' centre and one beside each clock pin, and are clocked about 60 ps
+ahead of the registers at SS. This adds hold margin to the paths into the arrays and takes
+setup margin from them, which keep more than 260 ps at SS.
+
+The slice's share of the subsystem's clock latency is 180 ps at SS, counted as the mean
+latency of its registers from the slice's clock pin. The hand-off views give that mean at
+each corner. The figures below are from run ``slice_signoff_6``, measured with extracted
+parasitics and no driving cell on ``clk``. They exceed the share by 5.3 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register latency
+     - register latency range
+     - array clock arrival
+   * - SS
+     - 185.3 ps
+     - 164.3 to 229.4 ps
+     - 111.5 to 123.3 ps
+   * - TT
+     - 143.8 ps
+     - 123.6 to 183.9 ps
+     - 91.9 to 103.2 ps
+   * - FF
+     - 120.7 ps
+     - 100.8 to 158.9 ps
+     - 80.5 to 91.6 ps
+
+The top's clock
 stage builds the register trees of ``clk`` and ``ring_clk`` first, with clusters of at
 most 20 sinks within 40 um, and hangs each register file's clock pins one level above its
 nearest leaf buffer. It then builds the trunk: a repeater midway between the port and the

@@ -50,3 +50,15 @@ top_route_2,5_route,,,,,43201,,detailed route bounded at -droute_end_iter 4 on 1
 top_route_2,6_final,-114.6,-46359.6,-13.2,,40538,6744.4,extracted; six clock nets renamed; GDS merged with the slice's
 top_signoff_1,6_final,-114.6,,-291.6,,40538,6690.4,whole signoff run: 10 passed; open equiv rtl routing ir drc lvs slack clocks electrical (structure and crossings pass after listing reserved bits and crossings); IR drop 14.24%; scan shift 40 segments pass; flat timing fails
 slice_signoff_5,6_final,139.3,0.0,6.5,0,0,1727.9,whole signoff run at the default folder on the GDS of slice_signoff_4 with views written without the derate: SIGNOFF PASS pgdir_slice 27 passed
+slice_clock_1,4_1_tree,169.2,0.0,-30.0,,,1495.2,own tree: BUFx16f root; driver and leaves of up to 32 registers per gate; arrays on their own branch after balancing; 5 balance buffers; mean register latency 200.8 ps at SS from placement
+slice_clock_1,4_cts,169.2,0.0,5.0,,,1562.8,928 hold buffers; 11438 cells
+slice_clock_1,5_1_grt,140.8,0.0,19.4,0,,1665.1,1403 more hold buffers; 12841 cells
+slice_clock_1,6_final,156.4,0.0,6.2,0,0,1622.7,signoff run: clocks fail (slew 82.7 ps at TT on 11 pins under two leaves straddling the sharer array) and record; latency 178.9/138.5/116.3 ps SS/TT/FF; 2331 hold buffers
+slice_clock_2,4_1_tree,159.6,0.0,-34.2,,,1495.8,clusters of up to 36 at 85% fill refined to the nearest centre with room; mean register latency 201.0 ps at SS from placement
+slice_clock_2,4_cts,159.6,0.0,4.6,,,1569.4,11522 cells
+slice_clock_2,5_1_grt,126.8,0.0,13.1,0,,1705.8,1871 more hold buffers; 13393 cells
+slice_clock_2,6_final,136.8,0.0,1.1,0,0,1705.8,not judged: flow hold +1.1 ps at FF (scan_in[0] into lkp_data_q[4]); latency 181.4/140.7/118.5 ps SS/TT/FF; 2881 hold buffers; area as at 5_1_grt
+slice_clock_3,4_1_tree,158.7,0.0,-34.4,,,1495.8,gates' root beside the ungated driver; mean register latency 200.5 ps at SS from placement
+slice_clock_3,4_cts,158.7,0.0,4.5,,,1566.5,970 hold buffers; 11482 cells
+slice_clock_3,5_1_grt,126.3,0.0,15.0,0,,1710.4,1973 more hold buffers; 13455 cells
+slice_signoff_6,6_final,131.5,0.0,7.4,0,0,1668.0,whole signoff run of slice_clock_3 with --record at the default folder: SIGNOFF PASS pgdir_slice 28 passed; latency 185.3/143.8/120.7 ps SS/TT/FF; clock slew 39.4 ps; port skew 14.3 ps; 2943 hold buffers

@@ -4,18 +4,18 @@ pgdir_slice,bench_lookups_per_kcycle,2000
 pgdir_slice,bench_random_lookups_per_kcycle,1493
 pgdir_slice,bench_slice_lookups_per_kcycle,500
 pgdir_slice,bench_slow_snoop_lookups_per_kcycle,1553
-pgdir_slice,cell_area_um2,1727.88
+pgdir_slice,cell_area_um2,1667.98
 pgdir_slice,core_area_um2,10646.1
 pgdir_slice,die_area_um2,11097
 pgdir_slice,excepted_endpoints,0
 pgdir_slice,exceptions,1
-pgdir_slice,hold_slack_ns,0.006524
+pgdir_slice,hold_slack_ns,0.007353
 pgdir_slice,period_ns,1
-pgdir_slice,power_mw,33.7386
-pgdir_slice,setup_slack_ns,0.139277
+pgdir_slice,power_mw,33.7324
+pgdir_slice,setup_slack_ns,0.131464
 pgdir_slice,synth_cells,8798
 pgdir_slice,timed_endpoints,7958
-pgdir_slice,wire_length_um,88048.4
+pgdir_slice,wire_length_um,82603.1
 pgdir_top,bench_idle_latency_cycles,11
 pgdir_top,bench_lookups_per_kcycle,2000
 pgdir_top,bench_random_lookups_per_kcycle,1493

@@ -16,20 +16,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 clock_wire_rc
 
-# Build the tree at the slow corner with the arrays off it
+# Build the tree with the arrays off it
 clock_before_tree
-repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
-
-# Hang the arrays on the register tree
-clock_after_tree
+clock_build_tree
 
 # Bring the gated branches level with the latest one
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
 balance_clock_gates $clock_delay_buffer $clock_balance_tolerance 12
+
+# Hang the arrays ahead of the registers
+clock_after_tree
+detailed_placement
 
 # Reload the constraints so that port budgets count from the built tree
 set ::clock_tree_built 1
@@ -39,9 +37,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 flow_report 4_1_tree
 
-# Repair setup, then hold at both corners with a margin for flat timing. The arrays' inputs
-# need about 60 ps of hold at the fast corner, which takes more buffers than the default
-# limit of 20% of the cells.
+# Repair setup, then hold at both corners with a margin for flat timing. The limit on hold
+# buffers stays at 40% of the cells, twice the default, because the arrays' inputs need 50 ps
+# of hold at every corner.
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

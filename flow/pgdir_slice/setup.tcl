@@ -42,10 +42,11 @@ set spare_gates {
 set spare_flops {SDFHx1_ASAP7_75t_L 8}
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_driver_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+set clock_array_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 36
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 12
 set hold_margin 5
