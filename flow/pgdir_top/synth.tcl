@@ -4,6 +4,7 @@ yosys -import
 
 set design pgdir_top
 source flow/$design/setup.tcl
+set clock_period_ps 1000
 set build build/$design
 set out $build/1_synth.v
 set report_dir $build/reports
@@ -49,6 +50,17 @@ foreach file [lsort [glob rtl/*.v]] {
 puts "synth: $design from [llength $rtl_files] files"
 read_slang --std 1364-2005 --keep-hierarchy --top $design {*}$rtl_files
 hierarchy -check -top $design
+
+# Keep duplicated registers apart
+# Yosys merges flops with equal next states, here the four slice reset flops and the binary
+# and Gray top bits of each ring FIFO pointer. Split and keep them, so that each slice keeps
+# its own reset flop and every register of the RTL keeps its partner in the netlist.
+yosys proc
+set duplicated {pgdir_top/w:slice_rst_n pgdir_ring_fifo*/w:*_pointer pgdir_ring_fifo*/w:*_gray}
+simplemap {*}$duplicated %u %u {%ci1:+[Q]} {t:$dff} %i
+setattr -set keep 1 {*}$duplicated %u %u {%ci1:+[Q]} {t:$_DFF_*} %i
+select -assert-count 20 {t:$_DFF_*} a:keep %i
+puts "synth: 20 duplicated flops kept apart"
 
 # Generic synthesis, flattened
 synth -top $design -flatten -run :fine
