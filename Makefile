@@ -178,7 +178,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.sha256
 	@echo "make: synthesis of pgdir_top"
 	DESIGN=pgdir_top yosys -c flow/pgdir_top/synth.tcl > $(TOP)/1_synth.log 2>&1 || (tail -20 $(TOP)/1_synth.log; exit 1)
 
-TOP_BASE := flow/lib/common.tcl flow/pgdir_top/setup.tcl flow/pgdir_top/common.tcl flow/constraints/pgdir_top.sdc
+TOP_BASE := flow/lib/common.tcl flow/pgdir_top/setup.tcl flow/pgdir_top/layout.tcl flow/pgdir_top/common.tcl flow/constraints/pgdir_top.sdc
 SLICE_TIMING = $(SLICE_VIEWS)/pgdir_slice_slow.lib $(SLICE_VIEWS)/pgdir_slice_fast.lib
 
 $(TOP)/place.sha256: $(TOP)/1_synth.v FORCE
@@ -196,12 +196,13 @@ $(TOP)/4_groute.odb: $(TOP)/3_place.odb
 
 # Clock tree: register trees, the trunk to the slices, and the balance between them
 $(TOP)/clock.sha256: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BASE) flow/lib/balance.tcl flow/pgdir_top/clock.tcl $(SLICE_TIMING) \
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BASE) flow/pgdir_top/clock.tcl flow/pgdir_top/shift_hold.tcl $(SLICE_TIMING) \
 	  $(SLICE_VIEWS)/pgdir_slice_slow.latency
 
 $(TOP)/4_cts.odb: $(TOP)/clock.sha256
 	@echo "make: clock tree of pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/clock.tcl > $(TOP)/4_cts.log 2>&1 || (tail -20 $(TOP)/4_cts.log; exit 1)
+	$(TOP_OPENROAD) flow/pgdir_top/shift_hold.tcl > $(TOP)/4_shift.log 2>&1 || (tail -20 $(TOP)/4_shift.log; exit 1)
 
 # Global route and repair, then detailed route and fill
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE

@@ -3,6 +3,21 @@
 source flow/pgdir_top/common.tcl
 source flow/lib/balance.tcl
 set ::env(FLOW_STAGE) clock
+
+# Clock tree settings
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_span 60.0
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_group 16
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set ring_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 12
+set hold_margin 10
+
 top_load 3_place
 
 set block [ord::get_db_block]
@@ -33,14 +48,84 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $slice_clock_pins] slice and [llength $array_clock_pins] array clock pins taken off the tree"
 
-# Build the register trees of clk and ring_clk at the slow corner. The builder's obstruction
-# handling moved every H-tree buffer to the die's east edge, because the slices cover the die
-# above and below the spine, which doubled the latency and stretched leaf nets to 110 um. The
-# spine is free of obstructions but for the arrays, so the tree is built without it.
+# Cut a list of {x y item} in two along its longer side until no part holds more than max
+proc top_bisect {items max} {
+  if {[llength $items] <= $max} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [top_bisect [lrange $sorted 0 [expr {$half - 1}]] $max] [top_bisect [lrange $sorted $half end] $max]]
+}
+
+# Give every local group of a clock gate's registers its own copy of the gate, at the group's
+# centre. A gate then sits at the leaves of the register tree and drives its registers itself,
+# where the tree builder would put a tree of two or three levels below a single gate, and its
+# enable is timed against a clock only one gate delay ahead of the registers.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set groups [top_bisect $sinks $clock_gate_group]
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $net
+      }
+      incr copies
+    }
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [$gate getName] drives [llength $sinks] registers as [llength $groups] gates"
+}
+puts "clock: [llength $gates] clock gates, $copies copies added"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Build the register trees of clk and ring_clk at the slow corner, on the port nets only, so
+# that each gate drives its own registers. The builder's obstruction handling moved every
+# H-tree buffer to the die's east edge, because the slices cover the die above and below the
+# spine, which doubled the latency and stretched leaf nets to 110 um. The spine is free of
+# obstructions but for the arrays, so the tree is built without it.
+set root_nets [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -no_obstruction_aware -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -no_obstruction_aware -repair_clock_nets \
+  -clk_nets $root_nets
 
 # List the tree's buffers that drive registers below a net
 proc top_leaf_buffers {net} {
@@ -111,10 +196,10 @@ foreach item $array_clock_pins {
   incr index
 }
 
-# Build the trunk along the spine's centre line. The port feeds a repeater, then a split point
-# midway between the west and east slice clock pins, and a tap buffer at each pin column drives
-# the north and south slice pins, which lie on one vertical line. The register tree hangs on the
-# split point, so it shares the trunk's first two stages with the slices.
+# Build the trunk along the spine's centre line. The port feeds evenly spaced repeaters up to a
+# split point midway between the west and east slice clock pins, and a tap buffer at each pin
+# column drives the north and south slice pins, which lie on one vertical line. The register tree
+# hangs on the split point, so it shares the trunk up to there with the slices.
 set clock_port_net [[$block findBTerm clk] getNet]
 set rows {}
 foreach row [$block getRows] {
@@ -138,10 +223,15 @@ foreach iterm [$clock_port_net getITerms] {
 foreach pin_name $slice_clock_pins {
   connect_pin [$clock_port_net getName] [get_pins $pin_name]
 }
+set repeaters [expr {int(ceil($split_x / $clock_trunk_span)) - 1}]
+for {set index 0} {$index < $repeaters} {incr index} {
+  set x [expr {$split_x * ($index + 1) / ($repeaters + 1)}]
+  insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [concat $register_roots $slice_clock_pins] \
+    -location [list $x $centre_y] -buffer_name clk_trunk_repeater_$index -net_name clk_trunk_$index
+  puts [format "clock: trunk repeater %d at x %.1f" $index $x]
+}
 insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [concat $register_roots $slice_clock_pins] \
-  -location [list [expr {$split_x / 2}] $centre_y] -buffer_name clk_trunk_repeater -net_name clk_trunk_0
-insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [concat $register_roots $slice_clock_pins] \
-  -location [list $split_x $centre_y] -buffer_name clk_trunk_split -net_name clk_trunk_1
+  -location [list $split_x $centre_y] -buffer_name clk_trunk_split -net_name clk_trunk_split
 set index 0
 foreach x $column_x {
   insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [dict get $columns $x] \
@@ -168,11 +258,21 @@ foreach net $trunk_nets {
 }
 puts "clock: trunk nets [lmap net $trunk_nets {$net getName}]"
 
-# Bring the gated branches level with the latest one
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
-if {[catch {balance_clock_gates $clock_delay_buffer $clock_balance_tolerance 12} message]} {
-  puts "clock: gate balancing stopped: $message"
+
+# Return the centre of a list of pins in microns
+proc top_pins_centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin_name $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
 }
 
 # Delay the register tree or the slices' taps until the top's registers are clocked with the
@@ -202,12 +302,33 @@ for {set round 0} {$round < 30} {incr round} {
     set loads $tap_inputs
   }
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads \
-    -location [list $split_x [expr {$centre_y + 2.0}]] -buffer_name clk_delay_$count -net_name clk_delay_$count
+    -location [top_pins_centre $loads] -buffer_name clk_delay_$count -net_name clk_delay_$count
   incr count
   detailed_placement
   estimate_parasitics -placement
 }
 puts "clock: $count delay buffers between the register tree and the slices"
+
+# Delay ring_clk until its registers are clocked with the core's. In shift the tester drives both
+# clocks in phase, and the ring stop's paths between them then see only the difference of the trees.
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_roots {}
+foreach iterm [$ring_port_net getITerms] {
+  lappend ring_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set core_mean [mean_clock_arrival clk slow]
+set ring_count 0
+for {set round 0} {$round < 40} {incr round} {
+  set ring_mean [mean_clock_arrival ring_clk slow]
+  puts [format "clock: round %d, ring_clk registers %.1f ps, clk registers %.1f ps" $round $ring_mean $core_mean]
+  if {$ring_mean >= $core_mean - $clock_balance_tolerance} break
+  insert_buffer -buffer_cell $ring_delay_buffer -load_pins $ring_roots \
+    -location [top_pins_centre $ring_roots] -buffer_name ring_clk_delay_$ring_count -net_name ring_clk_delay_$ring_count
+  incr ring_count
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock: $ring_count delay buffers ahead of the ring_clk tree"
 report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build/reports/4_1_clock_paths.rpt
 
 # Reload the constraints so that port budgets count from the built tree

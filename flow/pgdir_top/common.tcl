@@ -1,6 +1,7 @@
 # Top flow additions
 
 source flow/lib/common.tcl
+source flow/pgdir_top/layout.tcl
 
 # Read the slice timing views, one file for each corner
 proc top_read_slice_libs {} {

@@ -2,6 +2,10 @@
 
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
+
+# Filler cells of every threshold flavour
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set ::clock_tree_built 1
 top_load 5_1_grt
 

@@ -3,6 +3,13 @@
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) floorplan
 
+# Floorplan settings
+set spine_height 60.0
+set channel_width 8.0
+set replay_channel 12.0
+set edge_pin_pitch {M4 0.096 M6 0.128}
+set edge_pin_length 0.288
+
 # Read the netlist with the slice abstract
 flow_read_libraries
 read_lef $slice_lef

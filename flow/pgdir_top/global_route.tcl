@@ -4,9 +4,10 @@ source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) global_route
 top_load 3_place
 
-# Route signals on M2 to M7 at the stock adjustment. The slice's 0.25 stopped the router here
-# with GRT-0229, an edge usage of 65535, during its overflow iterations.
+# Route signals on M2 to M7 with the platform's adjustment of 0.25. Routed with no adjustment,
+# the global route showed no overflow where the detailed route then stalled.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set report $build/reports/4_congestion.rpt
 file delete -force $report
 global_route -congestion_report_file $report -allow_congestion -verbose

@@ -1,10 +1,27 @@
 # Top power grid
 
+# Strap sizes
+set strap_pitch_m7 5.4
+set strap_width_m7 0.544
+set mesh_pitch 8.0
+set mesh_width 2.0
+
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Centre the mesh on the die, a VDD strap of each layer on the centre lines. The bumps sit on
+# the same centre lines, so every bump pad lies across two straps of its own net each way.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set mesh_offset_x [expr {fmod($centre_x - [$die xMin] / double($dbu), $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($centre_y - [$die yMin] / double($dbu), $mesh_pitch)}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 
 # Rails in the spine, M7 straps over the whole die, and the M8 and M9 mesh with pins on M9. The
 # M7 pitch is kept below the width of the smallest register file, so that straps of both nets
@@ -12,10 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch_m7 / 2 - 0.544}] \
+add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing [expr {$strap_pitch_m7 / 2 - $strap_width_m7}] \
   -pitch $strap_pitch_m7 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch - 1.6}] -pitch [expr {2 * $mesh_pitch}] -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch - 1.6}] -pitch [expr {2 * $mesh_pitch}] -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_y -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_x -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

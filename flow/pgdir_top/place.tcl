@@ -3,6 +3,14 @@
 source flow/pgdir_top/common.tcl
 source flow/lib/scan.tcl
 set ::env(FLOW_STAGE) place
+
+# Placement and scan settings
+set place_density 0.62
+set pass_stage_density 0.5
+set pass_stage_extra 0.25
+set scan_chains 8
+set scan_last_avoid {*stage1*}
+set lockup_cell DLLx1_ASAP7_75t_L
 top_load 2_floorplan
 
 # Find the spine from the rows
@@ -22,26 +30,38 @@ set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# Keep the passing bus stages at the west end, the middle and the east end of the spine
-set stage_places [list \
-  west 0.5 \
-  middle [expr {($die_width - $pass_stage_width) / 2}] \
-  east [expr {$die_width - $pass_stage_width - 0.5}]]
-foreach {stage left} $stage_places {
-  set region [odb::dbRegion_create $block pass_$stage]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($centre_y - $pass_stage_height / 2) * $dbu)}] \
-    [expr {round(($left + $pass_stage_width) * $dbu)}] [expr {round(($centre_y + $pass_stage_height / 2) * $dbu)}]
-  set count 0
+# Keep the passing bus stages at the west end, the middle and the east end of the spine. Each
+# region spans the spine's height less a row pitch at each side, and is as wide as its registers,
+# with the buffers and hold buffers planned for each bit, need at the planned density.
+set stage_height [expr {$spine_top - $spine_bottom - 2.16}]
+set stage_bottom [expr {$spine_bottom + 1.08}]
+foreach stage {west middle east} {
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {![string match "u_pass_bus.stage_${stage}_*" [$inst getName]]} continue
-    $region addInst $inst
-    incr count
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + ([$master getWidth] / double($dbu) + 0.108) * [$master getHeight] / double($dbu) + $pass_stage_extra}]
   }
-  if {$count == 0} {
+  if {![llength $members]} {
     error "place: no registers of stage_$stage"
   }
-  puts [format "place: %d registers of stage_%s kept at x %.1f" $count $stage $left]
+  set width [expr {0.054 * ceil($area / $pass_stage_density / $stage_height / 0.054)}]
+  switch $stage {
+    west { set left 0.54 }
+    middle { set left [expr {0.054 * round(($die_width - $width) / 2 / 0.054)}] }
+    east { set left [expr {0.054 * floor(($die_width - $width - 0.54) / 0.054)}] }
+  }
+  set region [odb::dbRegion_create $block pass_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($stage_bottom * $dbu)}] \
+    [expr {round(($left + $width) * $dbu)}] [expr {round(($stage_bottom + $stage_height) * $dbu)}]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "place: %d registers of stage_%s in %.2f x %.2f um at x %.2f, %.0f um2 planned" \
+    [llength $members] $stage $width $stage_height $left $area]
 }
 
 # Place globally, driven by timing
@@ -137,13 +157,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice_input [[$block findInst u_slice_nw] findITerm "scan_in\[$chain\]"]
   $slice_input disconnect
 
-  # Ring flops first, as the ring stop lies at the west end beside scan_in
+  # Ring flops first, as the ring stop lies at the west end beside scan_in. The lockup latch
+  # stands beside the last ring flop, on the ring_clk tree's leaves.
   set ring_order [lindex $ring_stripes $chain]
   set core_order [lindex $core_stripes $chain]
   if {[llength $ring_order]} {
     set source [top_stitch $ring_order $source $scan_last_avoid $file $chain]
     set source [top_lockup "scan_lockup_ring_$chain" $ring_net $source \
-      {*}[top_pin_centre [[lindex $core_order 0] findITerm SI]]]
+      {*}[top_pin_centre [$source getFirstOutput]]]
   }
 
   # Clock flops, then into u_slice_nw

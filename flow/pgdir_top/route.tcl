@@ -2,12 +2,16 @@
 
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
+
+# Hold margin for the repair after global route
+set route_hold_margin 20
 set ::clock_tree_built 1
 top_load 4_cts
 
-# Route signals on M2 to M7 at the stock adjustment. The slice's 0.25 stopped the router here
-# with GRT-0229, an edge usage of 65535, during its overflow iterations.
+# Route signals on M2 to M7 with the platform's adjustment of 0.25. Routed with no adjustment,
+# the global route showed no overflow where the detailed route then stalled.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_dont_use $dont_use_cells
 set_placement_padding -global -left 1 -right 1
 set_wire_rc -clock -layer M5
