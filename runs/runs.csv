@@ -62,3 +62,7 @@ slice_clock_3,4_1_tree,158.7,0.0,-34.4,,,1495.8,gates' root beside the ungated d
 slice_clock_3,4_cts,158.7,0.0,4.5,,,1566.5,970 hold buffers; 11482 cells
 slice_clock_3,5_1_grt,126.3,0.0,15.0,0,,1710.4,1973 more hold buffers; 13455 cells
 slice_signoff_6,6_final,131.5,0.0,7.4,0,0,1668.0,whole signoff run of slice_clock_3 with --record at the default folder: SIGNOFF PASS pgdir_slice 28 passed; latency 185.3/143.8/120.7 ps SS/TT/FF; clock slew 39.4 ps; port skew 14.3 ps; 2943 hold buffers
+top_place_12,3_place,1.4,0.0,-13.6,,,5937.7,pass-bus stage regions 11.7 x 58.3 um sized from their cells at 50%; synthesis keeps the duplicated reset and Gray flops; slice views of slice_signoff_6; 42520 cells; SLVT 4.8%
+top_clock_3,4_1_tree,-633.6,-128426.1,-67.1,,,6138.1,7 clock gates copied into 352 of at most 16 registers; tree on the port nets only; two BUFx24 trunk repeaters; register latency 340.8 ps at SS before balancing and 394.3 after 2 delay buffers against 387.2 for the slices' registers; ring_clk 106.3 to 392.5 ps after 16 delay buffers
+top_clock_3,4_cts,-71.5,-289.6,7.3,,,6569.1,after repair at both corners; 49066 cells; 5920 hold buffers against 4687 in top_clock_2 (2867 within 20 um of the west edge); gated registers now clocked a gate delay after the ungated ones; not routed
+top_clock_3,4_shift,,,10.0,,,6575.7,shift-mode session after the func repair: worst hold -44.3 ps at 42 endpoints on the ring stop's clk and ring_clk paths before repair, +10.0 after 91 hold buffers; 49157 cells

@@ -16,12 +16,16 @@ and its two payload arrays. It is made by `make readme-image` from
 ## Status
 
 Not signed off as a whole. The slice signs off: its whole run ends `SIGNOFF PASS
-pgdir_slice: 27 passed` (run `slice_signoff_5`, on the GDS of `slice_signoff_4`). The top
-has a clock tree, a detailed route bounded at five iterations, a GDS with the slice merged
-in, hand-off views and a whole sign-off run (`top_signoff_1`), which fails. Its open items
+pgdir_slice: 28 passed` (run `slice_signoff_6`, with its scripted clock tree of 185.3 ps mean
+register latency at SS). The top's routed layout and its whole sign-off run (`top_signoff_1`)
+come from the previous version of the top flow (commit 32d8b93), which fails. Its open items
 stand in `signoff/pending`: routing, DRC and LVS from the unfinished route, static drop,
-slack, clock slew, slew, and the netlist comparisons. The scan shift simulation passes on
-the final netlists of both levels; flat timing runs and fails. The late ECO is not done.
+slack, clock slew, slew, and the netlist comparisons. The current top flow (clock gates at
+the tree's leaves, a repeated trunk, ring_clk balanced to clk, hold repair in shift, sized
+passing-bus regions) has been run through its clock tree only (run `top_clock_3`, described
+in `runs/pgdir_top_clock.rst`); `make top-gds` rebuilds the rest. The scan shift simulation
+passes on the final netlists of both levels; flat timing runs and fails. The late ECO is not
+done.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -40,8 +44,8 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Idle lookup latency, pin to pin | at most 11 cycles | 11 | bench `idle_latency` |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_4` |
 | Top cells (estimate 16,000; ceiling 32,000) | synthesis at most 1.5 times the ceiling | 39,197 from synthesis, 34,989 without buffers and ties | `top_signoff_1` |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +139.3 ps (routed, extracted) | `slice_signoff_4` |
-| Slice hold slack, SS and FF | at least 0 | +6.5 ps at FF (routed, extracted) | `slice_signoff_4` |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps (routed, extracted) | `slice_signoff_6` |
+| Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF (routed, extracted) | `slice_signoff_6` |
 | Top setup slack, SS, func | at least 0 | -114.6 ps (routed with violations, extracted) | `top_signoff_1` |
 | Top hold slack, func / shift | at least 0 | -12.5 ps at FF / -291.6 ps at SS | `top_signoff_1` |
 | Top static IR drop | at most 1.5% | 14.24% (VDD) | `top_signoff_1` |
@@ -50,21 +54,22 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Top register clock latency at SS | balanced to the slices' registers within 30 ps | 507.4 ps; 30.6 to 35.1 ps from the slices' registers in flat timing | `top_signoff_1`, `scripts/flat_timing.sh` |
 | Flat timing across both levels | no negative slack | setup -114.6 ps inside the top, hold -18.0 ps slice to top at FF | `scripts/flat_timing.sh` on `top_route_2` |
 | Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
-| Slice static IR drop | at most 0.5% | 0.190% | `slice_signoff_4` |
-| Slice clock-pin slew at TT | at most 60 ps | 34.1 ps | `slice_signoff_4` |
+| Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_6` |
+| Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_6` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 394.3 ps after balancing, before routing | `slice_signoff_6`, `top_clock_3` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
 | Top placed WNS at SS | at least -50 ps | +2.1 ps (ideal clocks) | `top_place_11` |
 | Top global route overflow at a 60 um spine | 0 | 0 at the stock adjustment; 0.25 shows overflow at the west edge | `top_route_1` |
 | SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
-| Slice DRC and LVS | clean | clean | `slice_signoff_4` |
+| Slice DRC and LVS | clean | clean | `slice_signoff_6` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top`, `top_signoff_1` |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_5`, CI `coverage_slice` |
 | Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_1`, CI `coverage_top` |
 | Channels between slices | at most 10 um | 8.316 um | `scripts/check_levels.tcl` on `top_route_2` |
 
-The slice figures come from commit 0fe8bf8 and the top figures from commit 32d8b93, with
+The slice figures come from commit 8569d77 (`slice_signoff_6`) and the top figures from commit 32d8b93, with
 the top's detailed route and sign-off run described in `runs/pgdir_top_route.rst` and
 `runs/pgdir_top_signoff_1.rst`.
 
