@@ -308,5 +308,13 @@ export IMAGE_STAGE
 image: $(BUILD)/$(IMAGE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/layout_image.tcl
 
+# Pictures by unit and of global-route congestion, read from databases already built
+.PHONY: unit-image congestion-image
+CONGESTION_STAGE ?= $(if $(filter pgdir_top,$(DESIGN)),4_groute,5_route)
+unit-image:
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/unit_image.tcl
+congestion-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(CONGESTION_STAGE) openroad -no_init -no_splash -exit -gui scripts/congestion_image.tcl
+
 clean-slice:
 	rm -rf $(BUILD)

@@ -100,6 +100,145 @@ the ways parameter between 6 and 8. Throughput does not depend on it.
      - wrappers
      - SRAMs, clock gate, synchronizer, reset synchronizer
 
+Unit sizes
+~~~~~~~~~~
+
+The planned sizes of 24,000 cells for a slice and 16,000 for the top were estimates made
+before the RTL was written. The counts below are measured from synthesis of the RTL, and
+you should use them in place of the estimates. Neither level was padded or cut to meet
+an estimate. At 8 ways the slice has about 37% of its estimated cells, and the top has
+about 2.4 times its estimate. The largest top units are back-invalidation, which keeps
+the snoop state of every entry in flops, completion and the replay queue.
+
+The counts come from run ``unit_sizes_1`` (run record "Unit sizes and pictures"). It
+synthesizes each level with the cells, clock period and mapping of the level's own
+synthesis, but keeps every module whole until its cells are mapped, so that each cell
+can be counted in its unit. No logic is optimized across a unit boundary, so the totals
+lie 3.6% (slice) and 1.7% (top) above the flat synthesis of the same RTL, which gives
+8,798 and 38,736 cells. Area is the Liberty area of the cells at SS, without arrays and
+slices. Buffers and tie cells count in the unit that holds them. Cells of the level's own
+module that lie in no unit are listed as glue logic.
+
+.. list-table:: Slice at 8 ways
+   :header-rows: 1
+   :widths: 40 12 12 16 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Arrays
+   * - front end
+     - 654
+     - 143
+     - 89.3
+     -
+   * - tag path
+     - 2,434
+     - 496
+     - 356.8
+     - 4 of 256x64
+   * - sharer path, with victim choice and LFSR
+     - 1,507
+     - 264
+     - 208.7
+     - 1 of 256x128
+   * - update
+     - 3,332
+     - 521
+     - 453.1
+     -
+   * - register node
+     - 740
+     - 118
+     - 89.3
+     -
+   * - wrappers (four clock gates)
+     - 4
+     - 0
+     - 1.0
+     -
+   * - glue logic (input and stage registers)
+     - 442
+     - 200
+     - 70.6
+     -
+   * - total
+     - 9,113
+     - 1,742
+     - 1,268.8
+     - 5
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 40 12 12 16 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Arrays and slices
+   * - ingress, both channels
+     - 1,210
+     - 390
+     - 191.3
+     -
+   * - transaction table
+     - 4,598
+     - 546
+     - 544.9
+     - 2 of 32x46
+   * - replay queue
+     - 6,218
+     - 792
+     - 792.8
+     - 2 of 64x64
+   * - dispatch, four slices
+     - 5,030
+     - 912
+     - 635.7
+     -
+   * - back-invalidation
+     - 10,525
+     - 1,546
+     - 1,388.3
+     -
+   * - completion
+     - 6,349
+     - 676
+     - 721.6
+     -
+   * - passing bus
+     - 3,174
+     - 1,587
+     - 532.2
+     -
+   * - ring stop
+     - 1,494
+     - 294
+     - 197.8
+     -
+   * - register node
+     - 586
+     - 91
+     - 70.7
+     -
+   * - wrappers (reset synchronizers, clock gates, synchronizers)
+     - 93
+     - 28
+     - 13.9
+     -
+   * - glue logic (chain registers, slice reset flops)
+     - 116
+     - 49
+     - 17.8
+     - 4 slices
+   * - total
+     - 39,393
+     - 6,911
+     - 5,107.0
+     - 4 arrays, 4 slices
+
 Directory state
 ---------------
 
@@ -673,10 +812,10 @@ flops and clock gates in place. Hold is timed at SS and FF with 8 ps uncertainty
      - Target
      - Level
    * - cells
-     - 24,000 planned, 48,000 at most
+     - 24,000 estimated, 8,798 from synthesis (section Unit sizes), 48,000 at most
      - slice
    * - cells
-     - 16,000 planned, 32,000 at most
+     - 16,000 estimated, 38,736 from synthesis (section Unit sizes), 32,000 at most
      - top
    * - utilization
      - 52% at the first floorplan
