@@ -764,8 +764,8 @@ Power
 
 Each slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The M5
 straps cross the macros and reach their M4 supply pins. The top adds M7 straps over the
-whole die, joined to the slices' M6 pins, and an M8 and M9 mesh fed from bumps on M9,
-with each rail on a 40 um grid.
+whole die, joined to the slices' M6 pins at every crossing, and an M8 and M9 mesh fed from
+bumps on M9, with each rail on a 40 um grid.
 
 The static drop limit of 2% per rail is shared between the levels, because their drops
 add along the path from bump to cell. The slice takes 0.5%, since its grid is short and
@@ -796,6 +796,137 @@ the mesh. The analysis uses the following macro powers.
      - 2 mW
      - 2
      - 4 mW
+
+The sign-off power of the routed top is 183 mW at TT (run ``top_signoff_1``), so each rail
+carries 261 mA at 0.7 V and the top's 1.5% is 10.5 mV. The slices draw 135 mW of it through
+their M6 pins, and the four register files draw 30 mW, their Liberty power plus the 2 mW
+above, through M4 pins only 0.096 um wide. Sign-off takes 0.401 ohm per square for M7, M8
+and M9 alike, and 8.2 ohm per V6 or V7 cut and 6.3 ohm per V8 cut.
+
+Top grid
+~~~~~~~~
+
+The grid is built by ``flow/pgdir_top/pdn.tcl``. The mesh and the bump grid are centred on
+the die, with a VDD strap of M8 and of M9 on its centre lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Reason
+   * - M1, M2 rails
+     - 0.018 um
+     - 0.54 um
+     - Follow the cell rows. They join M7 by a via stack at every crossing.
+   * - M7 straps
+     - 0.544 um
+     - 5.4 um
+     - Widest M7 in the kit's width table. The pitch is below the width of the smallest
+       register file, so straps of both nets cross every array, and it leaves about three
+       quarters of the M7 tracks to the signals that cross the slices.
+   * - M8 straps
+     - 2.0 um
+     - 6.4 um
+     - Widest M8 the kit allows. The rails alternate every 3.2 um, which leaves 1.2 um
+       between straps against the 1.0 um that wide M8 needs. M8 takes no bumps, so its pitch
+       is free of the bump grid.
+   * - M9 straps
+     - 2.0 um
+     - 8.0 um
+     - Widest M9 the kit allows. The pitch is a fifth of the bump pitch, so each pad lies
+       over two straps of its own net.
+   * - register files, M5
+     - 0.216 um
+     - 1.08 um
+     - Shorten the path along the arrays' M4 pins to a via. Only inside each array's halo.
+   * - register files, M6
+     - 0.288 um
+     - 2.7 um
+     - Join the M5 straps to M7 across each array. Only inside each array's halo.
+
+Every crossing of two straps of one net carries a via array. M6 to M7 (slice pins and
+register files) has cuts at a 0.078 um pitch, 28 cuts at a 0.544 by 0.288 um crossing. M7
+to M8 uses the kit's 0.078 um pitch, 182 cuts at a crossing. M8 to M9 has cuts at a 0.114
+um pitch, because the kit's rule array is too dense there, 306 cuts at a crossing.
+
+The bumps form a staggered array. Each rail has a bump every 40 um in x and y, and the two
+rails are offset by 20 um in both, so the grid is centred on the die with 36 VDD and 35 VSS
+bumps. A pad is 16 um square. It covers the two M9 straps of its net at 4 um either side of
+its centre, and it leaves 4 um in x and in y (5.7 um corner to corner) to the nearest pad of
+the other rail. Sign-off feeds each pad over the area of those two straps under it, as 16
+squares of 2 um, which ``scripts/power_sources.tcl`` writes into the [power] sources of
+``signoff/pgdir_top.toml`` from the floorplan's grid. You must run it again whenever the
+die, the bump grid or the M9 straps change.
+
+The expected drop of each layer below was worked by hand at the payload register files,
+the place of the highest current density, and for the rails at a pair of clock buffers.
+The measured figures are from run ``top_power_grid_1`` (run record "Top power grid"), an
+``analyze_power_grid`` estimate of this grid rebuilt on the routed database of run
+``top_route_2``, at the sign-off power and resistances and with these sources. Each is the
+fall of the worst drop when that layer and every layer above it are made lossless, so the
+rows add up to the total. They are estimates until sign-off runs on a top routed with this
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layer
+     - Expected
+     - VDD
+     - VSS
+   * - M9
+     - 2.4 mV
+     - 1.98 mV
+     - 1.30 mV
+   * - V8
+     - 0.04 mV
+     - 0.06 mV
+     - 0.42 mV
+   * - M8
+     - 2.0 mV
+     - 0.11 mV
+     - 0.82 mV
+   * - V7
+     - 0.08 mV
+     - 0.16 mV
+     - 0.03 mV
+   * - M7
+     - 1.2 mV
+     - 0.40 mV
+     - 0.09 mV
+   * - V6
+     - 0.26 mV
+     - 0.36 mV
+     - 0.10 mV
+   * - register file grid and upper via stacks (M4 to M6)
+     - 3.9 mV
+     - 1.64 mV
+     - 1.29 mV
+   * - lower via stacks (V2, M3, V3)
+     - 0.09 mV
+     - 0.18 mV
+     - 0.40 mV
+   * - rails (M1, V1, M2)
+     - 1.7 to 4.4 mV
+     - 2.69 mV
+     - 3.69 mV
+   * - total, worst instance
+     - 9.9 mV at a register file
+     - 7.58 mV (1.08%)
+     - 8.14 mV (1.16%)
+
+The worst instance on both rails is a payload register file. The hand figures for M8, M7
+and the register file grid are single-path bounds and read high, since neighbouring straps
+share the current. The rails' figure is the pair of BUFx8 clock buffers that share one rail
+midway between two via stacks, 46 uA, with M1 and M2 sharing the current (1.7 mV) or M1
+alone (4.4 mV). Note that the solver feeds each supply pin shape of a macro at its centre.
+A slice's current therefore runs along its M6 pins to the nearest M7 strap of the net, up to
+2.7 um, which gives a slice about 4.5 mV on VDD, and a register file's current runs along
+its M4 pins to the nearest M5 strap.
 
 Timing targets and port budgets
 -------------------------------

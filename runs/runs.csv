@@ -66,3 +66,4 @@ top_place_12,3_place,1.4,0.0,-13.6,,,5937.7,pass-bus stage regions 11.7 x 58.3 u
 top_clock_3,4_1_tree,-633.6,-128426.1,-67.1,,,6138.1,7 clock gates copied into 352 of at most 16 registers; tree on the port nets only; two BUFx24 trunk repeaters; register latency 340.8 ps at SS before balancing and 394.3 after 2 delay buffers against 387.2 for the slices' registers; ring_clk 106.3 to 392.5 ps after 16 delay buffers
 top_clock_3,4_cts,-71.5,-289.6,7.3,,,6569.1,after repair at both corners; 49066 cells; 5920 hold buffers against 4687 in top_clock_2 (2867 within 20 um of the west edge); gated registers now clocked a gate delay after the ungated ones; not routed
 top_clock_3,4_shift,,,10.0,,,6575.7,shift-mode session after the func repair: worst hold -44.3 ps at 42 endpoints on the ring stop's clk and ring_clk paths before repair, +10.0 after 91 hold buffers; 49157 cells
+top_power_grid_1,6_final,,,,,,,static drop estimate with analyze_power_grid on a copy of top_route_2 rebuilt with the new grid (M8 2.0 um at 6.4 um; M9 2.0 um at 8 um; 16 um pads on a 40 um grid per rail; register-file M5 0.216 um at 1.08 um): VDD 1.08% and VSS 1.16% against 14.24% and 12.52% on the old grid; not a sign-off run

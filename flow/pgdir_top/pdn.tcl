@@ -3,7 +3,8 @@
 # Strap sizes
 set strap_pitch_m7 5.4
 set strap_width_m7 0.544
-set mesh_pitch 8.0
+set strap_pitch_m8 6.4
+set strap_pitch_m9 8.0
 set mesh_width 2.0
 
 # Supply nets
@@ -12,16 +13,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre the mesh on the die, a VDD strap of each layer on the centre lines. The bumps sit on
-# the same centre lines, so every bump pad lies across two straps of its own net each way.
+# Centre the mesh on the die, with a VDD strap of each layer on the centre lines. The bumps are
+# centred the same way at a 20 um step, half the M9 pitch off a VDD strap, so every 16 um pad
+# lies across the two M9 straps of its own net 4 um either side of its centre. M8 takes no
+# bumps and runs at a finer pitch.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set mesh_offset_x [expr {fmod($centre_x - [$die xMin] / double($dbu), $mesh_pitch)}]
-set mesh_offset_y [expr {fmod($centre_y - [$die yMin] / double($dbu), $mesh_pitch)}]
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set offset_m8 [expr {fmod(([$die yMax] - [$die yMin]) / 2.0 / $dbu, $strap_pitch_m8)}]
+set offset_m9 [expr {fmod(([$die xMax] - [$die xMin]) / 2.0 / $dbu, $strap_pitch_m9)}]
 
 # Rails in the spine, M7 straps over the whole die, and the M8 and M9 mesh with pins on M9. The
 # M7 pitch is kept below the width of the smallest register file, so that straps of both nets
@@ -31,10 +31,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing [expr {$strap_pitch_m7 / 2 - $strap_width_m7}] \
   -pitch $strap_pitch_m7 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset $mesh_offset_y -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset $mesh_offset_x -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$strap_pitch_m8 / 2 - $mesh_width}] \
+  -pitch $strap_pitch_m8 -offset $offset_m8 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$strap_pitch_m9 / 2 - $mesh_width}] \
+  -pitch $strap_pitch_m9 -offset $offset_m9 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
@@ -47,10 +47,13 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells pgdir_slice -or
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # M5 straps cross the arrays to reach their M4 supply pins, and M6 straps join them to M7,
-# which runs the same way as M5
+# which runs the same way as M5. Each array draws about 7.5 mW through M4 pins that are only
+# 0.096 um wide, so the M5 straps stand close and wide to shorten the current's path along M4.
 define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeregfile_64x64} \
   -orient {R0 MY} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid arrays -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The offset keeps every M5 strap clear of the pin ends of both array sizes, where pdngen would
+# drop its vias (PDN-0195).
+add_pdn_stripe -grid arrays -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.87
 add_pdn_stripe -grid arrays -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid arrays -layers {M4 M5}
 add_pdn_connect -grid arrays -layers {M5 M6}
