@@ -290,6 +290,44 @@ readme-image:
 ci-top: $(TOP)/1_synth.v
 	signoff run signoff/pgdir_top.toml --early $(TOP)/1_synth.v -D slice_views=$(TOP)/no_views --out build/flow/early_top
 
+# Late change of the victim rule: the frozen RTL copied to build/eco/rtl and patched there
+ECO := build/eco
+.PHONY: eco-rtl eco-synth eco
+
+$(ECO)/rtl/pgdir_slice_sharer.v: eco/victim_rule.patch $(wildcard rtl/*.v)
+	@echo "make: changed RTL in $(ECO)/rtl"
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -s -d $(ECO) -p1 < eco/victim_rule.patch
+
+eco-rtl: $(ECO)/rtl/pgdir_slice_sharer.v
+
+# Synthesis of the changed slice, the netlist that the ECO's equivalence check reads
+$(ECO)/1_synth.v: $(ECO)/rtl/pgdir_slice_sharer.v flow/lib/synth.tcl $(BLOCK_SETUP)
+	@echo "make: synthesis of the changed pgdir_slice"
+	DESIGN=pgdir_slice SYNTH_OUT=$@ RTL_FILES="$$($(PYTHON) scripts/design_files.py designs/pgdir_slice_eco.json)" \
+	  yosys -c flow/lib/synth.tcl > $(ECO)/1_synth.log 2>&1 || (tail -20 $(ECO)/1_synth.log; exit 1)
+
+eco-synth: $(ECO)/1_synth.v
+
+# The change made from the spares on the routed base, then its GDS
+$(ECO)/6_final.odb: $(ECO)/1_synth.v $(BUILD)/6_final.odb flow/pgdir_slice/eco.tcl flow/lib/common.tcl $(BLOCK_SETUP) $(SDC)
+	@echo "make: ECO of pgdir_slice"
+	ECO_OUT=$(ECO) $(OPENROAD) flow/pgdir_slice/eco.tcl > $(ECO)/6_final.log 2>&1 || (tail -20 $(ECO)/6_final.log; exit 1)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb
+	@echo "make: GDS of the changed pgdir_slice"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pgdir_slice -rd in_def=$(ECO)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(ECO)/6_final.tmp.gds \
+	  -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/6_gds.log 2>&1 || (tail -20 $(ECO)/6_gds.log; exit 1)
+	mv $(ECO)/6_final.tmp.gds $@
+
+eco: $(ECO)/6_final.gds
+
 # Every check that CI runs, with a count of passed and failed steps
 ci:
 	bash scripts/ci.sh

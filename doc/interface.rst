@@ -213,6 +213,34 @@ after way ``LFSR[2:0]``, counting upwards with wrap-around. The victim's page is
 recalled with an invalidate snoop to each of its sharers, the requesting host included
 if it is one.
 
+The late change of the victim rule gives a changed design, in which a full set's ways that
+list the requesting host among their sharers are passed over unless every way lists it.
+The fewest sharers and the LFSR then decide among the remaining ways as above, so the
+victim can have more sharers than a way that was passed over. An owned way lists only its
+owner, so an owner's other pages in the set are passed over as well. The requesting host is
+snooped in a recall of the changed design only when every way lists it.
+
+.. list-table:: Victim of a miss (``ACQ_SHARED`` or ``ACQ_OWNED``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Set
+     - Base design
+     - Changed design
+   * - A way is invalid
+     - The lowest invalid way, with no recall
+     - The same
+   * - Full, no way or every way lists the host
+     - The first way with the fewest sharers at or after ``LFSR[2:0]``
+     - The same
+   * - Full, some ways list the host
+     - The first way with the fewest sharers at or after ``LFSR[2:0]``
+     - The first way with the fewest sharers at or after ``LFSR[2:0]``, counting only the
+       ways that do not list the host
+
+A hit or a ``RELEASE`` chooses no victim, and the LFSR steps once per lookup in both
+designs.
+
 A lookup that finds an uncorrectable ECC error in any way of its set completes with
 ``ECC_ERROR`` and changes nothing. A correctable error is corrected and written back
 with the set.

@@ -1010,18 +1010,118 @@ the top between every two slices, so no path runs from one slice straight into a
 Late change
 -----------
 
-After the first sign-off the victim rule changes. In a full set, a way whose sharer vector
-lists the requesting host is chosen as that request's victim only when all ways of the
-set list it. Among the remaining ways the fewest sharers and the LFSR decide as before.
+After the first sign-off the victim rule changes. In this section the base design is the
+frozen RTL and the changed design is that RTL with the late change. In the changed design,
+a way of a full set whose sharer vector lists the requesting host is taken as that
+request's victim only when every way of the set lists the host. The order of the rule is
+otherwise kept:
+
+#. The lowest invalid way is taken, with no recall. The new rule does not apply.
+#. In a full set, the ways that list the requesting host are passed over, unless every
+   way lists it.
+#. Among the ways that remain, the way with the fewest sharers is taken, and ties are
+   broken by the LFSR as in the base design.
+
+An owned way lists only its owner, so a requester that owns another page of the set has
+that way passed over. The victim can therefore have more sharers than a way that was passed
+over. When every way lists the host, nothing is passed over, the choice is the base
+design's, and the host is among the snooped sharers of the recall. Only misses of
+``ACQ_SHARED`` and ``ACQ_OWNED`` in a full set choose a victim, so a hit, a ``RELEASE``, a
+format error and an ECC error behave alike in both designs. The interface guide states the
+rule at the ports (Palletjack-DIR interface, section Requests).
 
 The change is made as an ECO on the routed slice, with outline and pins unchanged, and is
-closed in all four placed contexts and flat. The frozen RTL and scripts stay as they
-are, and the RTL change is kept as a patch that the build applies to a copy. The decoded
-host is already present at the victim stage for the sharer update. Each way needs the AND
-of its sharer vector with the decoded host and an OR of the 16 results (about 31 gates),
-so eight ways need about 250 gates, and the mask and the test of all ways add a few tens.
-About 300 spare gates and a few spare flops are therefore placed beside the sharer
-array's pins, tied off and fixed, and the victim logic is kept there.
+closed in all four placed contexts and flat. The frozen RTL and scripts stay as they are.
+``make eco-rtl`` copies the RTL to ``build/eco/rtl`` and applies the patch in ``eco/``,
+``make eco-synth`` synthesizes the copy as the reference netlist of the ECO, and the ECO
+stage script makes the same change on the routed base database from the spare cells. The
+changed design has its own sign-off configuration, ``pgdir_slice-eco``, with the slice's
+limits and a frozen table that keeps the pins, their order, the outline and the placement
+of the base.
+
+Each way is tested against the host in cycle 6, where the sharer vectors and the decoded
+host (the inputs of the cycle-7 host register) are already present, so the test adds no
+cycle and stays off the victim stage's path. Eight flops on the free-running clock hold the
+excluded flag of each way into cycle 7. There each order bit of a pair of ways (w, o) is
+ORed with the flag of way o, and the diagonal of way w, a constant 1 in the base design,
+becomes the inverse of way w's own flag. An excluded way then never beats another way and
+is never among the fewest, and the victim logic itself is unchanged.
+
+The test of one way takes 8 AND-OR cells of two terms each and 7 two-input gates. The host
+is one-hot, so at most one pair term of a way is high, and an OR of two such terms can be
+made from an XOR cell. The test of all ways and the flags take 19 more gates and the 56
+order bits one NAND2 each, about 210 gates and 8 flops in all. The spares are placed beside
+the sharer array's pins, tied off and fixed, and the victim logic is kept there.
+
+.. list-table:: Spare cells beside the sharer array
+   :header-rows: 1
+
+   * - Cell
+     - Placed
+     - Used by the change
+   * - ``NAND2x1``
+     - 60
+     - 58
+   * - ``NOR2x1``
+     - 60
+     - 41
+   * - ``INVx1``
+     - 50
+     - 19
+   * - ``AOI22x1``
+     - 40
+     - 32
+   * - ``OAI22x1``
+     - 40
+     - 40
+   * - ``XOR2x1``
+     - 20
+     - 20
+   * - ``BUFx2``
+     - 30
+     - 0
+   * - ``SDFHx1``
+     - 8
+     - 8
+
+Note that the ECO moves and removes no cell of the base. The 56 inverters that drove the
+order bits into the victim logic and the 8 tie cells of the diagonals therefore stay in
+place without loads.
+
+The changed design is verified by the same testbench, built with ``VICTIM_SKIPS_REQUESTER``
+defined, which makes its model of the directory apply the changed rule. The directed cases
+of the changed rule are written by the reference model with the rule enabled.
+
+.. list-table:: Cases of the changed rule
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - What it drives
+     - Base design
+   * - ``requester_fewest``
+     - The host alone in the fewest-sharer way, and in two ways, on both opcodes
+     - fails
+   * - ``requester_owner``
+     - The owner of one and then two ways of the set misses again
+     - fails
+   * - ``requester_ties``
+     - The host in the tied way at the LFSR start, with wrap-around, and in every tied way
+     - fails
+   * - ``victim_ties_changed``
+     - ``victim_ties`` under the changed rule, which alters its recall by a sharer
+     - fails
+   * - ``requester_every_way``
+     - The host listed in every way, with one fewest way and with all ways tied
+     - passes
+   * - ``requester_free_way``
+     - The host listed in some ways of a set with an invalid way
+     - passes
+
+The last two cases cover the branches in which the rule keeps the base design's choice, so
+they pass on both designs by definition. The base design's case ``victim_ties`` fails on
+the changed design at its one recall by a sharer of the tied way, so the changed design
+runs ``victim_ties_changed`` in its place. Every other case passes on both designs.
 
 Verification
 ------------
@@ -1046,13 +1146,72 @@ written, in two models that ``make model`` runs outside CI.
 Both models check single ownership, the sharer rules, order within a set and freedom
 from deadlock, at the smallest size at which requests collide. The message model has
 three hosts with one request outstanding each, two pages in one set of one way, two table
-entries, one replay position and two snoop credits (1,406,894 states, 48 s on four
-threads). The pipeline model has one slice with two sets, two table entries, one replay
-position, the three-entry slice queue and credits, and one snoop credit (744,856 states,
-46 s). Each model's header says what it leaves out. The pipeline model does not reach two
-slices, a slice out of credits, a full table while a set is free, or more than one snoop
-per transaction, because those sizes ran past five minutes. Neither model covers the
-register ring, the passing bus, format and ECC errors or the real field widths.
+entries, one replay position and two snoop credits. The pipeline model has one slice with
+two sets, two table entries, one replay position, the three-entry slice queue and
+credits, and one snoop credit. At that size the slice never runs out of credits, the
+table is never full while a set is free, two slices never answer in one cycle and a
+transaction sends one snoop, so ``make model`` also checks the pipeline model at four
+other sizes. Each changes only the constants named below, and a cover in the model shows
+that the size reaches its case. The one-credit size is needed to catch a dispatch that
+sends without a credit, because two table entries never use up three credits.
+
+.. list-table:: Model runs (``make model`` with ``MODEL_THREADS=2``, run record "Tests for the surviving mutants")
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``pgdir_messages``
+     - as above
+     - 1,406,894
+     - 61 s
+   * - ``pgdir_pipeline``
+     - as above
+     - 744,856
+     - 102 s
+   * - ``pgdir_pipeline_two_slices``
+     - two slices of one set (``SLICE_COUNT`` 2, ``SET_COUNT`` 1)
+     - 1,033,104
+     - 145 s
+   * - ``pgdir_pipeline_one_credit``
+     - one slice credit (``SLICE_CREDITS`` 1)
+     - 564,344
+     - 75 s
+   * - ``pgdir_pipeline_one_entry``
+     - one table entry (``ENTRY_COUNT`` 1)
+     - 62,280
+     - 5 s
+   * - ``pgdir_pipeline_two_snoops``
+     - two snoops per transaction (``SNOOP_COUNT`` 2)
+     - 1,342,232
+     - 247 s
+
+The sizes are checked one at a time and never together, and none reaches the design's own
+sizes, so these cases rest on the testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Left out of the models
+     - Bench runs that cover it
+   * - several slices answering while the table is full or snoops are waiting
+     - ``workload`` (four slices in rotation) and ``contention``
+   * - a slice out of its three credits, with more lookups waiting for it
+     - ``contention`` (one slice hammered from both channels) and the one-slice part of
+       ``workload``
+   * - a full table of 32 entries while other sets are free, and a full replay queue
+     - ``backpressure`` (a full table under random pages with both channels loaded, and
+       64 requests parked behind a slow snoop) and ``contention`` (both channels waiting
+       for slots in a full replay queue)
+   * - more than two snoops per transaction, and several snoop credits in the pipeline
+     - ``snoops`` (15 sharers answered in consecutive cycles, snoops held to the eight
+       credits) and the ``dr5_many_sharers`` case
+
+Neither model covers the register ring, the passing bus, format and ECC errors or the
+real field widths.
 
 The models found three rules that this specification now states, and each is a
 testbench case:

@@ -210,10 +210,11 @@ class LookupResult:
 class Slice:
     """One directory slice: the arrays, the victim LFSR and the slice register node."""
 
-    def __init__(self, index, ways=DEFAULT_WAYS):
+    def __init__(self, index, ways=DEFAULT_WAYS, skip_requester=False):
         assert 1 <= ways <= 8
         self.index = index
         self.ways = ways
+        self.skip_requester = skip_requester
         self.words = [[0] * ways for _ in range(SETS)]
         self.sharer_masks = [[0] * ways for _ in range(SETS)]
         self.lfsr = LFSR_RESET
@@ -273,14 +274,20 @@ class Slice:
                 return way
         return None
 
-    def choose_victim(self, contents, lfsr):
-        """Return (way, tied) for a miss in a set of decoded ways."""
+    def choose_victim(self, contents, lfsr, host):
+        """Return (way, tied) for a miss by host in a set of decoded ways."""
         free = [way for way in range(self.ways) if contents[way][1] == INVALID]
         if free:
             return free[0], False
 
-        fewest = min(popcount(contents[way][3]) for way in range(self.ways))
-        tied = [way for way in range(self.ways) if popcount(contents[way][3]) == fewest]
+        # Under the changed rule, pass over the ways that list the host unless all of them do
+        candidates = list(range(self.ways))
+        if self.skip_requester:
+            unlisted = [way for way in candidates if not contents[way][3] >> host & 1]
+            candidates = unlisted or candidates
+
+        fewest = min(popcount(contents[way][3]) for way in candidates)
+        tied = [way for way in candidates if popcount(contents[way][3]) == fewest]
         start = lfsr & 7
         later = [way for way in tied if way >= start]
         return (later or tied)[0], len(tied) > 1
@@ -326,7 +333,7 @@ class Slice:
         elif opcode == RELEASE:
             result = LookupResult(NOT_HELD, snoop_tag=tag)
         else:
-            victim, tied = self.choose_victim(contents, lfsr)
+            victim, tied = self.choose_victim(contents, lfsr, host)
             result = LookupResult(GRANT_SHARED if opcode == ACQ_SHARED else GRANT_OWNED, snoop_tag=tag)
             if tied and not loaded:
                 self.unpinned_ties += 1
@@ -400,9 +407,10 @@ class Slice:
 class Directory:
     """The whole subsystem as seen at its ports, one transaction at a time."""
 
-    def __init__(self, ways=DEFAULT_WAYS):
+    def __init__(self, ways=DEFAULT_WAYS, skip_requester=False):
         self.ways = ways
-        self.slices = [Slice(index, ways) for index in range(SLICES)]
+        self.skip_requester = skip_requester
+        self.slices = [Slice(index, ways, skip_requester) for index in range(SLICES)]
         self.control = 0
         self.format_errors = 0
         self.snoop_errors = 0

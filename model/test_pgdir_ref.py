@@ -187,6 +187,58 @@ class DirectoryTest(unittest.TestCase):
         self.assertEqual([word >> 16 for word in snoops], [page_number(0, 13, 0x500)])
 
 
+class ChangedRuleTest(unittest.TestCase):
+
+    def setUp(self):
+        self.tag = 0
+
+    def victim(self, host_lists, host, lfsr, skip_requester):
+        """Fill set 20 of slice 0 with one page per way and return the way that a miss by host recalls."""
+        directory = Directory(skip_requester=skip_requester)
+        pages = [page_number(0, 20, 0x700 + way) for way in range(8)]
+        for page, hosts in zip(pages, host_lists):
+            for sharer in hosts:
+                self.tag += 1
+                directory.request(request_word(page, sharer, ACQ_SHARED, self.tag))
+        directory.write_register(1, SLICE_LFSR, lfsr)
+        _, _, snoops = directory.request(request_word(page_number(0, 20, 0x7FF), host, ACQ_OWNED, 0xFFFF))
+        recalled = {word >> 16 for word in snoops}
+        self.assertEqual(len(recalled), 1)
+        return pages.index(recalled.pop())
+
+    def test_base_rule_ignores_requester(self):
+        hosts = [[0, 1], [3], [4, 5], [6, 7], [8, 9], [10, 11], [12, 13], [14, 15]]
+        self.assertEqual(self.victim(hosts, 3, 0, False), 1)
+
+    def test_listed_way_passed_over(self):
+        hosts = [[0, 1], [3], [4, 5, 6], [6, 7], [8, 9, 2], [10, 11, 1], [12, 13, 2], [14, 15, 0]]
+        self.assertEqual(self.victim(hosts, 3, 0, True), 3)
+
+    def test_ties_among_unlisted_ways(self):
+        hosts = [[way] for way in range(8)]
+        for start, host, victim in ((2, 2, 3), (7, 7, 0), (5, 0, 5), (0, 0, 1)):
+            self.assertEqual(self.victim(hosts, host, start, True), victim, "start %d host %d" % (start, host))
+
+    def test_more_sharers_taken_when_every_tie_lists_host(self):
+        hosts = [[5], [5], [1, 2], [3, 4, 6], [7, 8, 9], [10, 11, 12], [13, 14, 15], [0, 3, 6]]
+        self.assertEqual(self.victim(hosts, 5, 0, True), 2)
+
+    def test_every_way_listed_keeps_base_choice(self):
+        hosts = [[9, way] for way in range(8)]
+        hosts[6] = [9]
+        for start in range(8):
+            self.assertEqual(self.victim(hosts, 9, start, True), self.victim(hosts, 9, start, False))
+        self.assertEqual(self.victim(hosts, 9, 3, True), 6)
+
+    def test_invalid_way_first(self):
+        directory = Directory(skip_requester=True)
+        for way in range(7):
+            directory.request(request_word(page_number(0, 21, 0x800 + way), 4, ACQ_SHARED, way))
+        _, _, snoops = directory.request(request_word(page_number(0, 21, 0x8FF), 4, ACQ_SHARED, 99))
+        self.assertEqual(snoops, [])
+        self.assertEqual(directory.slices[0].find(21, 0x8FF), 7)
+
+
 class SliceTest(unittest.TestCase):
 
     def test_response_words(self):
@@ -209,7 +261,7 @@ class CaseFilesTest(unittest.TestCase):
 
     def test_cases_match_generator(self):
         cases = {}
-        for name in (builder.__name__ for builder in make_cases.CASES):
+        for name in make_cases.build_cases():
             path = os.path.join(make_cases.CASES_DIRECTORY, name + ".mem")
             self.assertTrue(os.path.exists(path), "missing " + path)
             with open(path) as handle:

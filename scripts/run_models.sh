@@ -13,13 +13,36 @@ if ! command -v rumur > /dev/null; then
   exit 1
 fi
 
+# Each run: its name, the model file, and constants that set its size
+runs=(
+  "pgdir_messages pgdir_messages"
+  "pgdir_pipeline pgdir_pipeline"
+  "pgdir_pipeline_two_slices pgdir_pipeline SLICE_COUNT=2 SET_COUNT=1"
+  "pgdir_pipeline_one_credit pgdir_pipeline SLICE_CREDITS=1"
+  "pgdir_pipeline_one_entry pgdir_pipeline ENTRY_COUNT=1"
+  "pgdir_pipeline_two_snoops pgdir_pipeline SNOOP_COUNT=2"
+)
+
 failed=0
-for model in pgdir_messages pgdir_pipeline; do
+for run in "${runs[@]}"; do
+  read -r model source sizes <<< "$run"
   log=$work/$model.log
 
+  # Write the model at its size
+  cp "$root/model/murphi/$source.m" "$work/$model.m"
+  for size in $sizes; do
+    name=${size%%=*}
+    if ! grep -q "^  $name : " "$work/$model.m"; then
+      echo "run_models: $model: FAIL (no constant $name in $source.m)"
+      failed=1
+      continue 2
+    fi
+    sed -i "s/^  $name : .*;/  $name : ${size#*=};/" "$work/$model.m"
+  done
+
   # Generate and compile the checker
-  echo "run_models: $model: generating checker"
-  if ! rumur --threads "$threads" --output "$work/$model.c" "$root/model/murphi/$model.m"; then
+  echo "run_models: $model: generating checker${sizes:+ with $sizes}"
+  if ! rumur --threads "$threads" --output "$work/$model.c" "$work/$model.m"; then
     echo "run_models: $model: FAIL (rumur)"
     failed=1
     continue
@@ -35,7 +58,7 @@ for model in pgdir_messages pgdir_pipeline; do
   echo "run_models: $model: checking on $threads threads, limit ${limit} s"
   start=$(date +%s)
   timeout "$limit" stdbuf -oL "$work/$model" 2>&1 | tee "$log" |
-    grep --line-buffered -E 'thread 0:|liveness constraints remaining' | sed -u "s/^\s*/run_models: $model: /"
+    grep --line-buffered -E 'thread 0:|liveness constraints remaining|cover "' | sed -u "s/^\s*/run_models: $model: /"
   code=${PIPESTATUS[0]}
   seconds=$(( $(date +%s) - start ))
 

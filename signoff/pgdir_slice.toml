@@ -44,3 +44,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# the slice's own bench drives the register chain at clk, fast enough to saturate the ECC counters
+[[extra_bench]]
+top = "pgdir_slice_tb"
+files = ["tb/pgdir_slice_tb.sv"]
+plusargs = ["+test=counters"]
+timescale = "1ns/1ps"

@@ -6,10 +6,14 @@
 -- its credits returned. The request and snoop-credit inputs are not registered at the
 -- top, and ready is high whenever the input stage empties in the same cycle.
 --
--- The size is cut to finish in five minutes: one slice of two sets, two entries, a replay
--- queue of one and one snoop credit. The slice so never holds more than two lookups and
--- never runs out of credits, the table is never full while a set is free, and two slices
--- never answer in one cycle.
+-- The size below is cut to finish in five minutes: one slice of two sets, two entries, a
+-- replay queue of one and one snoop credit. At this size the slice never holds more than
+-- two lookups and never runs out of credits, the table is never full while a set is free,
+-- two slices never answer in one cycle, and a transaction sends one snoop. The run script
+-- therefore also checks four other sizes, each changing only the constants named: two
+-- slices of one set (SLICE_COUNT 2, SET_COUNT 1), a slice with one credit (SLICE_CREDITS
+-- 1), a table of one entry (ENTRY_COUNT 1) and two snoops per transaction (SNOOP_COUNT 2).
+-- The covers at the end show that each size reaches its case.
 --
 -- The replay head and both channels are matched in every cycle, free entries and queue
 -- slots each go round in a rotation of their own, and of two requests for one set the
@@ -799,3 +803,23 @@ invariant "no slice credit is lost"
 
 invariant "no snoop credit is lost"
   now.snoop_credits + now.snoops_owed = SNOOP_CREDITS;
+
+-- Cases that the smaller sizes exist to reach, vacuous where the size rules them out
+
+cover "two slices answer in one cycle"
+  SLICE_COUNT = 1 | forall s : slice_t do now.slices[s].response.valid endforall;
+
+cover "a slice out of credits with a lookup to send"
+  SLICE_CREDITS >= ENTRY_COUNT |
+  exists s : slice_t do now.ports[s].credits = 0 & now.ports[s].dispatch_count > 0 endexists;
+
+cover "a full table with a request for a free set"
+  KEY_COUNT <= ENTRY_COUNT |
+  (free_entries() = 0 &
+   exists ch : channel_t do now.inputs[ch].valid & !live(now.inputs[ch].key) & !waiting(now.inputs[ch].key) endexists);
+
+cover "a transaction waits for a credit to send its next snoop"
+  SNOOP_COUNT = 1 |
+  exists e : entry_t do
+    now.entries[e].state = SNOOPING & now.entries[e].outstanding > 0 & now.entries[e].to_send > 0
+  endexists;
