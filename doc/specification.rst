@@ -616,10 +616,16 @@ All top pins lie on the west and east edges within the spine, where M4 and M6 gi
      - 568
 
 The passing bus keeps one bit order on both edges, and its three stages stand at the west
-end, the middle and the east end of the spine. Ingress, completion and snoop logic lie at
-the east end. The transaction table and its arrays lie between the pin groups of the two
-east slices. Dispatch and response registers sit at each slice's pin group. The ring
-stop and the scan ports lie at the west end.
+end, the middle and the east end of the spine. Each stage's registers are placed by the
+flow in bit order over the spine's height, in three columns with room for the port buffers
+and hold repair between them, and stay fixed through global placement. Ingress, completion
+and snoop logic lie at the east end. The replay arrays stand midway between the pin groups
+of the two east slices, their pins facing each other across a 12 um channel for the
+queue's logic, and the payload arrays stand back to back 16 um west of them, among the
+transaction table's logic. Placed the other way round, each pair stood among the other
+unit's logic and about 400 array nets crossed the spine between the pairs, where the
+taller replay arrays leave the least room. Dispatch and response registers sit at each
+slice's pin group. The ring stop and the scan ports lie at the west end.
 
 Slices route on M1 to M6. The top routes signals on M1 to M7 and crosses the slices on
 M7 only. M8 and M9 carry power alone.

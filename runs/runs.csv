@@ -67,3 +67,6 @@ top_clock_3,4_1_tree,-633.6,-128426.1,-67.1,,,6138.1,7 clock gates copied into 3
 top_clock_3,4_cts,-71.5,-289.6,7.3,,,6569.1,after repair at both corners; 49066 cells; 5920 hold buffers against 4687 in top_clock_2 (2867 within 20 um of the west edge); gated registers now clocked a gate delay after the ungated ones; not routed
 top_clock_3,4_shift,,,10.0,,,6575.7,shift-mode session after the func repair: worst hold -44.3 ps at 42 endpoints on the ring stop's clk and ring_clk paths before repair, +10.0 after 91 hold buffers; 49157 cells
 top_power_grid_1,6_final,,,,,,,static drop estimate with analyze_power_grid on a copy of top_route_2 rebuilt with the new grid (M8 2.0 um at 6.4 um; M9 2.0 um at 8 um; 16 um pads on a 40 um grid per rail; register-file M5 0.216 um at 1.08 um): VDD 1.08% and VSS 1.16% against 14.24% and 12.52% on the old grid; not a sign-off run
+top_place_13a,4_groute,,,,2302,,5879.4,passing-bus stage registers placed by script in bit order and held fixed through global placement; old array order; global route at 0.25 with 15 extra iterations; 1279 of 1561 overflowing gcells at x 140 to 150 um around the east replay array; 595968 um
+top_place_13,3_place,-0.7,-0.8,-12.6,,,5862.1,as top_place_13a with the replay and payload array pairs swapped; 42730 cells; SLVT 0.4%
+top_place_13,4_groute,-107.5,-81035.9,-11.6,0,,5862.1,global route at 0.25 on placement: no overflow; 560591 um; 58 s on 6 threads; ideal clocks

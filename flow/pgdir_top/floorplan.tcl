@@ -7,6 +7,7 @@ set ::env(FLOW_STAGE) floorplan
 set spine_height 60.0
 set channel_width 8.0
 set replay_channel 12.0
+set payload_gap 16.0
 set edge_pin_pitch {M4 0.096 M6 0.128}
 set edge_pin_length 0.288
 
@@ -125,25 +126,27 @@ proc top_place_array {inst x y orient} {
   puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
 }
 
-# Set the payload arrays back to back on the spine centre line, midway between the east slices'
-# pin groups, the channel 0 array with pins to the west and the channel 1 array with pins to the east
+# Set the replay arrays midway between the east slices' pin groups, with their pins facing each
+# other across a channel that holds the queue's own logic. Back to back, the west array's pins
+# faced away from that logic and its inputs ran around the arrays.
 set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set table_x [expr {$east_x + $slice_width / 2}]
-set payload_width [expr {[[[lindex $payload_arrays 0] getMaster] getWidth] / double($dbu)}]
-set payload_height [expr {[[[lindex $payload_arrays 0] getMaster] getHeight] / double($dbu)}]
-set payload_y [expr {$centre_y - $payload_height / 2}]
-top_place_array [lindex $payload_arrays 0] [expr {$table_x - $macro_halo_x - $payload_width}] $payload_y R0
-top_place_array [lindex $payload_arrays 1] [expr {$table_x + $macro_halo_x}] $payload_y MY
-
-# Set the replay arrays west of them with their pins facing each other across a channel that
-# holds the queue's own logic. Back to back, the west array's pins faced away from that logic and
-# its inputs ran around the arrays.
 set replay_width [expr {[[[lindex $replay_arrays 0] getMaster] getWidth] / double($dbu)}]
 set replay_height [expr {[[[lindex $replay_arrays 0] getMaster] getHeight] / double($dbu)}]
 set replay_y [expr {$centre_y - $replay_height / 2}]
-set replay_east [expr {$table_x - $macro_halo_x - $payload_width - 16.0}]
-top_place_array [lindex $replay_arrays 1] [expr {$replay_east - $replay_width}] $replay_y R0
-top_place_array [lindex $replay_arrays 0] [expr {$replay_east - 2 * $replay_width - $replay_channel}] $replay_y MY
+top_place_array [lindex $replay_arrays 0] [expr {$table_x - $replay_channel / 2 - $replay_width}] $replay_y MY
+top_place_array [lindex $replay_arrays 1] [expr {$table_x + $replay_channel / 2}] $replay_y R0
+
+# Set the payload arrays back to back west of them, the channel 0 array with pins to the west
+# and the channel 1 array with pins to the east. With the two pairs the other way round, each
+# pair stood among the other unit's logic, and about 400 array nets crossed the spine between
+# them where the taller replay arrays left the least room (1,279 overflowing gcells there).
+set payload_width [expr {[[[lindex $payload_arrays 0] getMaster] getWidth] / double($dbu)}]
+set payload_height [expr {[[[lindex $payload_arrays 0] getMaster] getHeight] / double($dbu)}]
+set payload_y [expr {$centre_y - $payload_height / 2}]
+set payload_x [expr {$table_x - $replay_channel / 2 - $replay_width - $payload_gap}]
+top_place_array [lindex $payload_arrays 1] [expr {$payload_x - $macro_halo_x - $payload_width}] $payload_y MY
+top_place_array [lindex $payload_arrays 0] [expr {$payload_x - 3 * $macro_halo_x - 2 * $payload_width}] $payload_y R0
 
 # List a port's bits in index order
 proc top_port_bits {name} {

@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set report $build/reports/4_congestion.rpt
 file delete -force $report
-global_route -congestion_report_file $report -allow_congestion -verbose
+global_route -congestion_iterations 15 -congestion_report_file $report -allow_congestion -verbose
 
 # Count the overflowing gcells in the spine and outside it
 set block [ord::get_db_block]

@@ -6,8 +6,8 @@ set ::env(FLOW_STAGE) place
 
 # Placement and scan settings
 set place_density 0.62
-set pass_stage_density 0.5
-set pass_stage_extra 0.25
+set pass_stage_columns 3
+set pass_stage_pitch 3.6
 set scan_chains 8
 set scan_last_avoid {*stage1*}
 set lockup_cell DLLx1_ASAP7_75t_L
@@ -30,42 +30,114 @@ set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# Keep the passing bus stages at the west end, the middle and the east end of the spine. Each
-# region spans the spine's height less a row pitch at each side, and is as wide as its registers,
-# with the buffers and hold buffers planned for each bit, need at the planned density.
-set stage_height [expr {$spine_top - $spine_bottom - 2.16}]
+# Place the passing bus stages by script at the west end, the middle and the east end of the
+# spine, and hold them fixed through global placement. The placer's regions do not serve here:
+# it counts the slices' area against each region (utilization -17% on a 12 um region) and
+# diverges, and a region without a group held nothing. Each stage's registers stand in bit
+# order over the spine's height, in the order of the edge pins, in columns with room between
+# them for the port buffers and the input hold repair.
 set stage_bottom [expr {$spine_bottom + 1.08}]
+set stage_top [expr {$spine_top - 1.08}]
+set stage_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($stage_bottom * $dbu) && [$box yMax] <= round($stage_top * $dbu)} {
+    dict lappend stage_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set stage_ys [lsort -integer [dict keys $stage_rows]]
+
+# Taps and end caps stand fixed in the rows: a register steps east past them
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc top_stage_site {y x width} {
+  global stage_rows fixed_cells
+  set step 54
+  set moved 1
+  while {$moved} {
+    set moved 0
+    if {[dict exists $fixed_cells $y]} {
+      foreach cell [dict get $fixed_cells $y] {
+        lassign $cell x0 x1
+        if {$x < $x1 + $step && $x + $width + $step > $x0} {
+          set x [expr {$x1 + $step}]
+          set moved 1
+        }
+      }
+    }
+  }
+  foreach segment [dict get $stage_rows $y] {
+    lassign $segment x0 x1 orient
+    if {$x >= $x0 && $x + $width <= $x1} {
+      return [list $x $orient]
+    }
+  }
+  return {}
+}
+proc top_stage_bit {inst} {
+  if {[regexp {_data\[(\d+)\]} [$inst getName] -> bit]} {
+    return $bit
+  }
+  return 100000
+}
 foreach stage {west middle east} {
   set members {}
-  set area 0.0
   foreach inst [$block getInsts] {
-    if {![string match "u_pass_bus.stage_${stage}_*" [$inst getName]]} continue
-    lappend members $inst
-    set master [$inst getMaster]
-    set area [expr {$area + ([$master getWidth] / double($dbu) + 0.108) * [$master getHeight] / double($dbu) + $pass_stage_extra}]
+    if {[string match "u_pass_bus.stage_${stage}_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend members [list [top_stage_bit $inst] $inst]
+    }
   }
   if {![llength $members]} {
     error "place: no registers of stage_$stage"
   }
-  set width [expr {0.054 * ceil($area / $pass_stage_density / $stage_height / 0.054)}]
+  set members [lmap item [lsort -integer -index 0 $members] {lindex $item 1}]
+  set width [expr {[[[lindex $members 0] getMaster] getWidth] / double($dbu)}]
+  set columns {}
   switch $stage {
-    west { set left 0.54 }
-    middle { set left [expr {0.054 * round(($die_width - $width) / 2 / 0.054)}] }
-    east { set left [expr {0.054 * floor(($die_width - $width - 0.54) / 0.054)}] }
+    west { set first 0.54 }
+    middle { set first [expr {($die_width - $width - ($pass_stage_columns - 1) * $pass_stage_pitch) / 2}] }
+    east { set first [expr {$die_width - 0.54 - $width - ($pass_stage_columns - 1) * $pass_stage_pitch}] }
   }
-  set region [odb::dbRegion_create $block pass_$stage]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($stage_bottom * $dbu)}] \
-    [expr {round(($left + $width) * $dbu)}] [expr {round(($stage_bottom + $stage_height) * $dbu)}]
-  foreach inst $members {
-    $region addInst $inst
+  for {set column 0} {$column < $pass_stage_columns} {incr column} {
+    lappend columns [expr {0.054 * round(($first + $column * $pass_stage_pitch) / 0.054)}]
   }
-  puts [format "place: %d registers of stage_%s in %.2f x %.2f um at x %.2f, %.0f um2 planned" \
-    [llength $members] $stage $width $stage_height $left $area]
+  set count [llength $members]
+  set row_count [llength $stage_ys]
+  if {$count > $row_count * $pass_stage_columns} {
+    error "place: $count registers of stage_$stage for $row_count rows"
+  }
+  set previous -1
+  set column 0
+  for {set index 0} {$index < $count} {incr index} {
+    set row_index [expr {$index * $row_count / $count}]
+    set column [expr {$row_index == $previous ? $column + 1 : 0}]
+    set previous $row_index
+    set y [lindex $stage_ys $row_index]
+    set inst [lindex $members $index]
+    set site [top_stage_site $y [expr {round([lindex $columns $column] * $dbu)}] [[$inst getMaster] getWidth]]
+    if {![llength $site]} {
+      error "place: stage_$stage register $index has no site at [lindex $columns $column] [expr {$y / double($dbu)}]"
+    }
+    lassign $site x orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "place: %d registers of stage_%s in %d rows at x %s" $count $stage $row_count \
+    [join [lmap x $columns {format %.2f $x}] " "]]
 }
 
-# Place globally, driven by timing
+# Place globally, driven by timing, then free the passing bus registers for legalization
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst [$block getInsts] {
+  if {[string match "u_pass_bus.stage_*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 flow_report 3_1_global
 
 # Collect the top's scan flops by clock, ring_clk or clk
