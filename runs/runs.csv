@@ -70,3 +70,5 @@ top_power_grid_1,6_final,,,,,,,static drop estimate with analyze_power_grid on a
 top_place_13a,4_groute,,,,2302,,5879.4,passing-bus stage registers placed by script in bit order and held fixed through global placement; old array order; global route at 0.25 with 15 extra iterations; 1279 of 1561 overflowing gcells at x 140 to 150 um around the east replay array; 595968 um
 top_place_13,3_place,-0.7,-0.8,-12.6,,,5862.1,as top_place_13a with the replay and payload array pairs swapped; 42730 cells; SLVT 0.4%
 top_place_13,4_groute,-107.5,-81035.9,-11.6,0,,5862.1,global route at 0.25 on placement: no overflow; 560591 um; 58 s on 6 threads; ideal clocks
+slice_eco_1,eco,,,,,,,victim-rule ECO on the slice_signoff_6 base stopped in the netlist edit: no spare INVx1 left (85 true sharer bits had their inverter behind a hold buffer)
+slice_eco_2,6_final,133.9,0.0,4.9,,0,1668.0,victim-rule ECO on slice_signoff_6 with inverters found through buffers: 210 spare gates and 8 spare flops; 494 nets routed to 0 violations in 23.9 min on 3 threads; 822 nets rerouted; whole signoff run: SIGNOFF PASS pgdir_slice-eco 29 passed; IR 0.275%; 33.75 mW

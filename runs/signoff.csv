@@ -16,6 +16,23 @@ pgdir_slice,setup_slack_ns,0.131464
 pgdir_slice,synth_cells,8798
 pgdir_slice,timed_endpoints,7958
 pgdir_slice,wire_length_um,82603.1
+pgdir_slice-eco,bench_idle_latency_cycles,11
+pgdir_slice-eco,bench_lookups_per_kcycle,2000
+pgdir_slice-eco,bench_random_lookups_per_kcycle,1493
+pgdir_slice-eco,bench_slice_lookups_per_kcycle,500
+pgdir_slice-eco,bench_slow_snoop_lookups_per_kcycle,1553
+pgdir_slice-eco,cell_area_um2,1667.98
+pgdir_slice-eco,core_area_um2,10646.1
+pgdir_slice-eco,die_area_um2,11097
+pgdir_slice-eco,excepted_endpoints,0
+pgdir_slice-eco,exceptions,1
+pgdir_slice-eco,hold_slack_ns,0.004922
+pgdir_slice-eco,period_ns,1
+pgdir_slice-eco,power_mw,33.7485
+pgdir_slice-eco,setup_slack_ns,0.133942
+pgdir_slice-eco,synth_cells,8912
+pgdir_slice-eco,timed_endpoints,7974
+pgdir_slice-eco,wire_length_um,88109.1
 pgdir_top,bench_idle_latency_cycles,11
 pgdir_top,bench_lookups_per_kcycle,2000
 pgdir_top,bench_random_lookups_per_kcycle,1493

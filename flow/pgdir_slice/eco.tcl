@@ -202,21 +202,42 @@ for {set host 0} {$host < 16} {incr host} {
   dict set host_negative $host [eco_gate INVx1_ASAP7_75t_L [list A $net] eco_host_n$host]
 }
 
+# Return the output net of an inverter that reads a net, directly or through buffers, else NULL
+proc eco_inverter_of {net} {
+  set buffered {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend buffered [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach output $buffered {
+    set found [eco_inverter_of $output]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
 # Take both polarities of each sharer bit from its register
+# The true bit's inverter can sit behind the hold buffers on QN, so the search follows
+# buffers. Only the ways from split_ways on read the true bit.
+set split_ways [expr {min($ways, 5)}]
 set sharer_positive {}
 set sharer_negative {}
 dict for {bit inst} $sharer_flops {
   set low [[$inst findITerm QN] getNet]
-  set high NULL
-  foreach iterm [$low getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^INV} [[[$iterm getInst] getMaster] getName]]} {
-      set high [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
+  dict set sharer_negative $bit $low
+  if {$bit < 16 * $split_ways} continue
+  set high [eco_inverter_of $low]
   if {$high eq "NULL"} {
     set high [eco_gate INVx1_ASAP7_75t_L [list A $low] eco_sharer$bit]
   }
-  dict set sharer_negative $bit $low
   dict set sharer_positive $bit $high
 }
 
@@ -225,7 +246,6 @@ dict for {bit inst} $sharer_flops {
 # is then also their XOR, which stretches the spare NAND2 cells.
 set listed_low {}
 set listed_high {}
-set split_ways [expr {min($ways, 5)}]
 for {set way 0} {$way < $ways} {incr way} {
   set pairs {}
   for {set pair 0} {$pair < 8} {incr pair} {
