@@ -72,3 +72,6 @@ top_place_13,3_place,-0.7,-0.8,-12.6,,,5862.1,as top_place_13a with the replay a
 top_place_13,4_groute,-107.5,-81035.9,-11.6,0,,5862.1,global route at 0.25 on placement: no overflow; 560591 um; 58 s on 6 threads; ideal clocks
 slice_eco_1,eco,,,,,,,victim-rule ECO on the slice_signoff_6 base stopped in the netlist edit: no spare INVx1 left (85 true sharer bits had their inverter behind a hold buffer)
 slice_eco_2,6_final,133.9,0.0,4.9,,0,1668.0,victim-rule ECO on slice_signoff_6 with inverters found through buffers: 210 spare gates and 8 spare flops; 494 nets routed to 0 violations in 23.9 min on 3 threads; 822 nets rerouted; whole signoff run: SIGNOFF PASS pgdir_slice-eco 29 passed; IR 0.275%; 33.75 mW
+top_clock_4,4_1_tree,-199.1,-60305.7,-66.0,,,6070.2,top_place_13 placement; enable nets of the 345 gate copies repaired before the tree (one enable fed 128 copies: 753 ps of slew and -633.6 ps in top_clock_3); register latency 395.2 ps at SS after 2 delay buffers against 386.7 ps for the slices' registers; 43472 cells
+top_clock_4a,4_cts,-41.5,-183.2,5.1,,,6493.8,as top_clock_4 with hold repair on BUFx2 only: 5694 BUFx2_R hold buffers, 3004 of all hold buffers within 20 um of the west edge; its global route at 0.25 overflowed at both edges (4959 after 3 iterations) and did not converge in 50 min (stopped)
+top_clock_4,4_cts,-1.1,-2.4,7.3,,,6352.5,HB2xp67 to HB4xp67 freed for the resizer before any repair: 2732 HB4xp67_R hold buffers; 46168 cells against 49186; global route at 0.25 of this database shows 185 overflow after 3 iterations (diagnostic run on 4 threads)

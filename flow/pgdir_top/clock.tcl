@@ -24,6 +24,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+
+# Free the kit's delay cells, which the list above bars with every *xp* cell. The resizer
+# reads its buffer list once a session, so they are freed before any repair. One HB4xp67
+# gives about 2.6 times the delay of a BUFx2 at FF: with BUFx2 alone, input hold took 3,004
+# buffers within 20 um of the west edge and the global route overflowed there.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_wire_rc -clock -layer M5
 
 # Take the slices' and the arrays' clock pins off their nets. The tree builder would put them on
@@ -113,6 +119,13 @@ foreach gate $gates {
 }
 puts "clock: [llength $gates] clock gates, $copies copies added"
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Each copy loads its gate's enable net, so an enable that fed one gate now feeds up to 128
+# (743 ps of slew on the snoop unit's field gates without this repair). Buffer the enables
+# before the tree is timed.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Build the register trees of clk and ring_clk at the slow corner, on the port nets only, so

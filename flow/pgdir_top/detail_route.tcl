@@ -11,10 +11,9 @@ top_load 5_1_grt
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Detailed route for a bounded number of iterations. The first full route of the tree-built top
-# left 88,334 violations after the first iteration and 58,584 after the second, at about 25
-# minutes each, so an unbounded run would not end within a working session.
-set detail_route_iterations 4
+# Bound the detailed route. A route still above a few hundred violations after its fifth
+# iteration is stopped by hand and diagnosed.
+set detail_route_iterations 20
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
   -droute_end_iter $detail_route_iterations -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.rpt

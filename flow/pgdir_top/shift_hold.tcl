@@ -12,6 +12,12 @@ top_load $stage
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+
+# Free the kit's delay cells, which the list above bars with every *xp* cell. The resizer
+# reads its buffer list once a session, so they are freed before any repair. One HB4xp67
+# gives about 2.6 times the delay of a BUFx2 at FF: with BUFx2 alone, input hold took 3,004
+# buffers within 20 um of the west edge and the global route overflowed there.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
