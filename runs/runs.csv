@@ -75,3 +75,6 @@ slice_eco_2,6_final,133.9,0.0,4.9,,0,1668.0,victim-rule ECO on slice_signoff_6 w
 top_clock_4,4_1_tree,-199.1,-60305.7,-66.0,,,6070.2,top_place_13 placement; enable nets of the 345 gate copies repaired before the tree (one enable fed 128 copies: 753 ps of slew and -633.6 ps in top_clock_3); register latency 395.2 ps at SS after 2 delay buffers against 386.7 ps for the slices' registers; 43472 cells
 top_clock_4a,4_cts,-41.5,-183.2,5.1,,,6493.8,as top_clock_4 with hold repair on BUFx2 only: 5694 BUFx2_R hold buffers, 3004 of all hold buffers within 20 um of the west edge; its global route at 0.25 overflowed at both edges (4959 after 3 iterations) and did not converge in 50 min (stopped)
 top_clock_4,4_cts,-1.1,-2.4,7.3,,,6352.5,HB2xp67 to HB4xp67 freed for the resizer before any repair: 2732 HB4xp67_R hold buffers; 46168 cells against 49186; global route at 0.25 of this database shows 185 overflow after 3 iterations (diagnostic run on 4 threads)
+slice_signoff_7,6_final,131.5,0.0,7.4,,0,,whole signoff run of the slice_signoff_6 layout at commit f5a005e with the slice bench under [[extra_bench]]: SIGNOFF PASS pgdir_slice 29 passed (819 s at -j 4)
+top_place_14,3_place,2.0,0.0,-9.6,,,5934.1,as top_place_13 with cells kept off 2.5 um strips beside the west and east edge pins and the stages' columns moved in by 3 um; 42787 cells
+top_place_14,4_groute,-76.3,-41395.9,-8.1,0,,5934.1,global route at 0.25 on placement: no overflow; ideal clocks

@@ -8,6 +8,7 @@ set ::env(FLOW_STAGE) place
 set place_density 0.62
 set pass_stage_columns 3
 set pass_stage_pitch 3.6
+set edge_keepout 3.0
 set scan_chains 8
 set scan_last_avoid {*stage1*}
 set lockup_cell DLLx1_ASAP7_75t_L
@@ -84,6 +85,14 @@ proc top_stage_bit {inst} {
   }
   return 100000
 }
+# Keep cells off the strips beside the west and east edge pins. With the stages' first column
+# at the edge, the gcells beside the pass_in pins overflowed after hold repair (185 overflow
+# along x 0.57 to 1.14 um and at the east edge).
+# The strips start past the end caps, which a blockage may not cover.
+foreach {x0 x1} [list 0.54 $edge_keepout [expr {$die_width - $edge_keepout}] [expr {$die_width - 0.54}]] {
+  create_blockage -region [list $x0 $spine_bottom $x1 $spine_top]
+}
+
 foreach stage {west middle east} {
   set members {}
   foreach inst [$block getInsts] {
@@ -98,9 +107,9 @@ foreach stage {west middle east} {
   set width [expr {[[[lindex $members 0] getMaster] getWidth] / double($dbu)}]
   set columns {}
   switch $stage {
-    west { set first 0.54 }
+    west { set first [expr {$edge_keepout + 0.54}] }
     middle { set first [expr {($die_width - $width - ($pass_stage_columns - 1) * $pass_stage_pitch) / 2}] }
-    east { set first [expr {$die_width - 0.54 - $width - ($pass_stage_columns - 1) * $pass_stage_pitch}] }
+    east { set first [expr {$die_width - $edge_keepout - 0.54 - $width - ($pass_stage_columns - 1) * $pass_stage_pitch}] }
   }
   for {set column 0} {$column < $pass_stage_columns} {incr column} {
     lappend columns [expr {0.054 * round(($first + $column * $pass_stage_pitch) / 0.054)}]

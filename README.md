@@ -16,16 +16,22 @@ and its two payload arrays. It is made by `make readme-image` from
 ## Status
 
 Not signed off as a whole. The slice signs off: its whole run ends `SIGNOFF PASS
-pgdir_slice: 28 passed` (run `slice_signoff_6`, with its scripted clock tree of 185.3 ps mean
-register latency at SS). The top's routed layout and its whole sign-off run (`top_signoff_1`)
-come from the previous version of the top flow (commit 32d8b93), which fails. Its open items
-stand in `signoff/pending`: routing, DRC and LVS from the unfinished route, static drop,
-slack, clock slew, slew, and the netlist comparisons. The current top flow (clock gates at
-the tree's leaves, a repeated trunk, ring_clk balanced to clk, hold repair in shift, sized
-passing-bus regions) has been run through its clock tree only (run `top_clock_3`, described
-in `runs/pgdir_top_clock.rst`); `make top-gds` rebuilds the rest. The scan shift simulation
-passes on the final netlists of both levels; flat timing runs and fails. The late ECO is not
-done.
+pgdir_slice: 29 passed` (run `slice_signoff_7` at commit f5a005e, the layout of
+`slice_signoff_6` with the slice bench added to its checks). The late victim-rule change is
+made as an ECO on that routed slice and signs off on its own: `SIGNOFF PASS pgdir_slice-eco:
+29 passed` (run `slice_eco_2`, commit df38387, described in `runs/slice_eco.rst`). It has
+not been put into the top.
+
+The top is not signed off. Its routed layout and its whole sign-off run (`top_signoff_1`)
+come from an earlier version of the top flow (commit 32d8b93), which fails, and its open
+items stand in `signoff/pending`. The current flow places the passing-bus stages by script
+and swaps the array pairs, which brings the global route on placement at the platform's
+0.25 adjustment to no overflow (run `top_place_13`, `runs/pgdir_top_place_3.rst`). Its
+clock tree with the kit's delay cells for hold repair reaches -1.1 ps setup and +7.3 ps hold
+before routing (run `top_clock_4`, `runs/pgdir_top_clock_4.rst`). The global route after the
+tree had not converged when work stopped, so the current flow has no routed top. The scan
+shift simulation passes on the final netlists of both levels; flat timing runs and fails on
+the old routed top.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -56,15 +62,16 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_6` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_6` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 394.3 ps after balancing, before routing | `slice_signoff_6`, `top_clock_3` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 395.2 ps after balancing, before routing | `slice_signoff_6`, `top_clock_4` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
-| Top placed WNS at SS | at least -50 ps | +2.1 ps (ideal clocks) | `top_place_11` |
-| Top global route overflow at a 60 um spine | 0 | 0 at the stock adjustment; 0.25 shows overflow at the west edge | `top_route_1` |
+| Top placed WNS at SS | at least -50 ps | -0.7 ps (ideal clocks) | `top_place_13` |
+| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; after the tree not yet converged | `top_place_13`, `top_clock_4` |
 | SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_6` |
+| Changed slice (late victim rule) by ECO | SIGNOFF PASS, outline and pins kept | 29 passed; setup +133.9 ps, hold +4.9 ps at FF, 210 spare gates and 8 spare flops | `slice_eco_2` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI `mutants_top`, `top_signoff_1` |
+| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI `mutants_top` at commit 56b0946 |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_5`, CI `coverage_slice` |
 | Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_1`, CI `coverage_top` |
 | Channels between slices | at most 10 um | 8.316 um | `scripts/check_levels.tcl` on `top_route_2` |
