@@ -618,7 +618,11 @@ All top pins lie on the west and east edges within the spine, where M4 and M6 gi
 The passing bus keeps one bit order on both edges, and its three stages stand at the west
 end, the middle and the east end of the spine. Each stage's registers are placed by the
 flow in bit order over the spine's height, in three columns with room for the port buffers
-and hold repair between them, and stay fixed through global placement. Ingress, completion
+and hold repair between them, and stay fixed through global placement. The end stages stand
+3 um in from the die edge, and no cell is placed in the strips between them and the edge,
+which the pin wires need. Hold repair may use the kit's delay cells (HB2xp67 to HB4xp67),
+since an HB4xp67 gives about 2.6 times the delay of a BUFx2 at FF and the input hold repair
+otherwise crowds the rows beside the pins. Ingress, completion
 and snoop logic lie at the east end. The replay arrays stand midway between the pin groups
 of the two east slices, their pins facing each other across a 12 um channel for the
 queue's logic, and the payload arrays stand back to back 16 um west of them, among the
