@@ -84,3 +84,10 @@ without ending and was stopped.
 Placement now keeps cells off 2.46 um strips beside both edges, from the end caps to 3 um,
 and moves each end stage's columns in by 3 um (run ``top_place_14``). Its global route on
 placement has no overflow, with -76.3 ps of setup against -107.5 ps in ``top_place_13``.
+
+The clock stage on ``top_place_14`` (run ``top_clock_4b``) reaches +1.9 ps of setup and
++8.1 ps of hold before routing, with 46,143 cells. Its global route with 3 extra
+iterations, run aside, has 153 overflow and none at the west edge. 83 of its gcells lie at x
+215 to 220 um, where the east stage's first column stood over the east slices' clock tap
+(x 217.45 um), beside the trunk's drop to their clock pins. The east stage now stands
+clear of the tap by 1.5 um (run ``top_place_15``).

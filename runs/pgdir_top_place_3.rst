@@ -71,9 +71,11 @@ its own parasitics.
 Run ``top_place_13`` has 42,730 cells after placement (0.4% SLVT). Its global route reads
 -107.5 ps of setup with ideal clocks, on the path from ``u_ingress0.main_data`` to
 ``u_replay.slot_key``, where global-route wires slow three buffered nets with fanouts of 14
-to 41 (slew up to 290 ps). Repair after the tree and after the global route has not yet been
-run on it. The congestion map of its global route is ``pgdir_top_groute_congestion.png``
-and its placement coloured by unit is ``pgdir_top_3_place_units.png``.
+to 41 (slew up to 290 ps). Two later changes, recorded with the top's fourth clock pass,
+keep cells off strips beside the edge pins (``top_place_14``) and move the east stage clear
+of the east clock tap (``top_place_15``). The congestion map ``pgdir_top_groute_congestion.png``
+(no overflow, 572,615 um) and the placement coloured by unit ``pgdir_top_3_place_units.png``
+are of ``top_place_15``.
 
 Correction
 ----------

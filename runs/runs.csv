@@ -78,3 +78,6 @@ top_clock_4,4_cts,-1.1,-2.4,7.3,,,6352.5,HB2xp67 to HB4xp67 freed for the resize
 slice_signoff_7,6_final,131.5,0.0,7.4,,0,,whole signoff run of the slice_signoff_6 layout at commit f5a005e with the slice bench under [[extra_bench]]: SIGNOFF PASS pgdir_slice 29 passed (819 s at -j 4)
 top_place_14,3_place,2.0,0.0,-9.6,,,5934.1,as top_place_13 with cells kept off 2.5 um strips beside the west and east edge pins and the stages' columns moved in by 3 um; 42787 cells
 top_place_14,4_groute,-76.3,-41395.9,-8.1,0,,5934.1,global route at 0.25 on placement: no overflow; ideal clocks
+top_clock_4b,4_cts,1.9,0.0,8.1,,,6410.3,clock stage of top_place_14; 46143 cells; shift session leaves hold at +10.0; global route at 0.25 with 3 extra iterations (diagnostic, 4 threads): 153 overflow, 83 gcells at x 215 to 220 um where the east stage's first column stood over the east slices' clock tap; none at the west edge
+top_place_15,3_place,-14.0,-14.3,-9.9,,,5947.0,as top_place_14 with the east stage moved 1.5 um clear of the east slices' clock tap (columns at x 207.41 to 215.95 um); 42910 cells; SLVT 5.2%
+top_place_15,4_groute,-131.2,-77742.3,-8.9,0,,5947.0,global route at 0.25 on placement: no overflow; 572615 um; ideal clocks

@@ -9,6 +9,7 @@ set place_density 0.62
 set pass_stage_columns 3
 set pass_stage_pitch 3.6
 set edge_keepout 3.0
+set tap_clearance 1.5
 set scan_chains 8
 set scan_last_avoid {*stage1*}
 set lockup_cell DLLx1_ASAP7_75t_L
@@ -110,6 +111,17 @@ foreach stage {west middle east} {
     west { set first [expr {$edge_keepout + 0.54}] }
     middle { set first [expr {($die_width - $width - ($pass_stage_columns - 1) * $pass_stage_pitch) / 2}] }
     east { set first [expr {$die_width - $edge_keepout - 0.54 - $width - ($pass_stage_columns - 1) * $pass_stage_pitch}] }
+  }
+
+  # Keep the east stage clear of the east slices' clock tap, which drops from the trunk at
+  # their clock pins. Over it, the stage's first column overflowed the global route.
+  if {$stage eq "east"} {
+    set tap_box [[[$block findInst u_slice_ne] findITerm clk] getBBox]
+    set tap_x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0 / $dbu}]
+    set span [expr {$width + ($pass_stage_columns - 1) * $pass_stage_pitch}]
+    if {$first < $tap_x + $tap_clearance && $first + $span > $tap_x - $tap_clearance} {
+      set first [expr {$tap_x - $tap_clearance - $span}]
+    }
   }
   for {set column 0} {$column < $pass_stage_columns} {incr column} {
     lappend columns [expr {0.054 * round(($first + $column * $pass_stage_pitch) / 0.054)}]
