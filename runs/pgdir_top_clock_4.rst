@@ -91,3 +91,36 @@ iterations, run aside, has 153 overflow and none at the west edge. 83 of its gce
 215 to 220 um, where the east stage's first column stood over the east slices' clock tap
 (x 217.45 um), beside the trunk's drop to their clock pins. The east stage now stands
 clear of the tap by 1.5 um (run ``top_place_15``).
+
+On ``top_place_15`` the clock stage (run ``top_clock_5``) reaches -6.6 ps of setup (TNS
+-53.8 ps) and +8.8 ps of hold before routing, with 46,355 cells. The shift-mode session
+repairs hold from -46.4 ps at 33 endpoints to +3.7 ps with 58 buffers. The global route with
+3 extra iterations, run aside, has 39 overflow on 36 gcells scattered over the spine, with
+no cluster left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Overflow after 3 extra iterations, tree built
+   * - ``top_clock_4a``
+     - ``top_place_13``, BUFx2 hold buffers
+     - 4,959
+   * - ``top_clock_4``
+     - ``top_place_13``
+     - 185
+   * - ``top_clock_4b``
+     - ``top_place_14``
+     - 153
+   * - ``top_clock_5``
+     - ``top_place_15``
+     - 39
+
+Not done
+--------
+
+The global route of ``flow/pgdir_top/route.tcl`` on ``top_clock_5`` (30 extra iterations,
+then repair) was started as work stopped and its result is not recorded, so it is not shown
+that the tree-built top routes globally without overflow. No top of this flow has been
+routed in detail or signed off.

@@ -81,3 +81,4 @@ top_place_14,4_groute,-76.3,-41395.9,-8.1,0,,5934.1,global route at 0.25 on plac
 top_clock_4b,4_cts,1.9,0.0,8.1,,,6410.3,clock stage of top_place_14; 46143 cells; shift session leaves hold at +10.0; global route at 0.25 with 3 extra iterations (diagnostic, 4 threads): 153 overflow, 83 gcells at x 215 to 220 um where the east stage's first column stood over the east slices' clock tap; none at the west edge
 top_place_15,3_place,-14.0,-14.3,-9.9,,,5947.0,as top_place_14 with the east stage moved 1.5 um clear of the east slices' clock tap (columns at x 207.41 to 215.95 um); 42910 cells; SLVT 5.2%
 top_place_15,4_groute,-131.2,-77742.3,-8.9,0,,5947.0,global route at 0.25 on placement: no overflow; 572615 um; ideal clocks
+top_clock_5,4_cts,-6.6,-53.8,8.8,,,6436.9,clock stage of top_place_15; 46355 cells; SLVT 5.9%; shift session: hold -46.4 at 33 endpoints before, +3.7 after 58 buffers; global route at 0.25 with 3 extra iterations (diagnostic, 4 threads): 39 overflow on 36 scattered gcells

@@ -24,14 +24,14 @@ not been put into the top.
 
 The top is not signed off. Its routed layout and its whole sign-off run (`top_signoff_1`)
 come from an earlier version of the top flow (commit 32d8b93), which fails, and its open
-items stand in `signoff/pending`. The current flow places the passing-bus stages by script
-and swaps the array pairs, which brings the global route on placement at the platform's
-0.25 adjustment to no overflow (run `top_place_13`, `runs/pgdir_top_place_3.rst`). Its
-clock tree with the kit's delay cells for hold repair reaches -1.1 ps setup and +7.3 ps hold
-before routing (run `top_clock_4`, `runs/pgdir_top_clock_4.rst`). The global route after the
-tree had not converged when work stopped, so the current flow has no routed top. The scan
-shift simulation passes on the final netlists of both levels; flat timing runs and fails on
-the old routed top.
+items stand in `signoff/pending`. The current flow places the passing-bus stages by script,
+swaps the array pairs and keeps the strips beside the edge pins free, which brings the
+global route on placement at the platform's 0.25 adjustment to no overflow (run
+`top_place_15`, `runs/pgdir_top_place_3.rst`). Its clock tree, with the kit's delay cells
+for hold repair, reaches -6.6 ps setup and +8.8 ps hold before routing (run `top_clock_5`,
+`runs/pgdir_top_clock_4.rst`), and a global route of it with 3 extra iterations still has 39
+overflow. The current flow has no routed top. The scan shift simulation passes on the final
+netlists of both levels; flat timing runs and fails on the old routed top.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -62,11 +62,11 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_6` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_6` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 395.2 ps after balancing, before routing | `slice_signoff_6`, `top_clock_4` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 393.5 ps after balancing, before routing | `slice_signoff_6`, `top_clock_5` |
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
-| Top placed WNS at SS | at least -50 ps | -0.7 ps (ideal clocks) | `top_place_13` |
-| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; after the tree not yet converged | `top_place_13`, `top_clock_4` |
+| Top placed WNS at SS | at least -50 ps | -14.0 ps (ideal clocks) | `top_place_15` |
+| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; 39 after the tree with 3 extra iterations | `top_place_15`, `top_clock_5` |
 | SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_6` |
 | Changed slice (late victim rule) by ECO | SIGNOFF PASS, outline and pins kept | 29 passed; setup +133.9 ps, hold +4.9 ps at FF, 210 spare gates and 8 spare flops | `slice_eco_2` |
