@@ -292,7 +292,7 @@ ci-top: $(TOP)/1_synth.v
 
 # Late change of the victim rule: the frozen RTL copied to build/eco/rtl and patched there
 ECO := build/eco
-.PHONY: eco-rtl eco-synth eco
+.PHONY: eco-rtl eco-synth eco eco-views top-eco
 
 $(ECO)/rtl/pgdir_slice_sharer.v: eco/victim_rule.patch $(wildcard rtl/*.v)
 	@echo "make: changed RTL in $(ECO)/rtl"
@@ -327,6 +327,38 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb
 	mv $(ECO)/6_final.tmp.gds $@
 
 eco: $(ECO)/6_final.gds
+
+# Views of the changed slice, one corner a session: the block's view script, run in a folder
+# where build/pgdir_slice stands for the ECO's folder
+ECO_VIEWS := $(ECO)/views
+$(ECO_VIEWS)/pgdir_slice_slow.lib: $(ECO)/6_final.odb flow/lib/views.tcl flow/lib/common.tcl \
+  flow/pgdir_slice/setup.tcl flow/constraints/pgdir_slice.sdc
+	rm -rf $(ECO)/viewrun $(ECO_VIEWS)
+	mkdir -p $(ECO)/viewrun/build $(ECO_VIEWS)
+	ln -s $(CURDIR)/flow $(ECO)/viewrun/flow
+	ln -s $(CURDIR)/$(ECO) $(ECO)/viewrun/build/pgdir_slice
+	cp flow/constraints/pgdir_slice.sdc $(ECO_VIEWS)/pgdir_slice.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "make: $$corner views of the changed pgdir_slice"; \
+	  (cd $(ECO)/viewrun && DESIGN=pgdir_slice VIEW_STAGE=6_final VIEW_CORNER=$$corner $(OPENROAD) flow/lib/views.tcl) \
+	    > $(ECO)/views_$$corner.log 2>&1 || { tail -20 $(ECO)/views_$$corner.log; exit 1; }; \
+	  cp $(ECO)/6_final.spef $(ECO_VIEWS)/pgdir_slice_$$corner.spef; \
+	done
+
+eco-views: $(ECO_VIEWS)/pgdir_slice_slow.lib
+
+# The top with the changed slice: the top's own layout as it is, its GDS merged with the
+# changed slice's GDS
+TOP_ECO := build/pgdir_top_eco
+$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO)/6_final.gds scripts/merge_gds.py
+	@echo "make: GDS of pgdir_top with the changed slice"
+	@mkdir -p $(TOP_ECO)
+	klayout -zz -rd top_gds=$(TOP)/6_top_only.gds -rd block_gds=$(ECO)/6_final.gds \
+	  -rd block_cell=pgdir_slice -rd out_gds=$(TOP_ECO)/6_final.tmp.gds -r scripts/merge_gds.py > $(TOP_ECO)/6_gds.log 2>&1 \
+	  || (tail -20 $(TOP_ECO)/6_gds.log; exit 1)
+	mv $(TOP_ECO)/6_final.tmp.gds $@
+
+top-eco: $(TOP_ECO)/6_final.gds eco-views
 
 # Every check that CI runs, with a count of passed and failed steps
 ci:
