@@ -3,8 +3,6 @@
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
 
-# Hold margin for the repair after global route
-set route_hold_margin 20
 set ::clock_tree_built 1
 top_load 4_cts
 
@@ -21,6 +19,19 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_placement_padding -global -left 1 -right 1
 set_wire_rc -clock -layer M5
+
+# The trunk's last nets, from each tap buffer to its two slice clock pins, are routed without the
+# trunk's double width and spacing. A slice pin is one 24 nm M5 track on the slice's edge, inside
+# the abstract's obstruction, and its gcell lies wholly under that obstruction: with the rule,
+# the global route could enter it on no track, and each tap net and the slices' rst_n pins
+# beside it kept one overflow that no iteration removed (39 overflow after 3 iterations with
+# the rule, 32 without it; without it the overflow was gone after 27 of 30 iterations).
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clk_trunk_tap_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "route: [$net getName] routed without the trunk's rule"
+  }
+}
 
 # Global route
 pin_access
@@ -40,14 +51,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair setup, then hold. Global-route parasitics read hold better than the extracted ones, so
-# the margin here is wider than after the tree.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# Setup and hold are repaired on the routed database with extracted parasitics, not here. On
+# global-route parasitics the clock leaves, which the router takes as signal nets onto M2 and
+# M3, read up to 50 ps slower than the tree's M5 estimate, so setup read -222.7 ps and hold
+# -53.6 ps where the tree had left -6.6 ps and +10.0 ps. Repaired here, 956 resized cells and
+# the hold buffers moved the spine's cells 37,232 um in all at 85% utilization, and the
+# incremental route then no longer converged.
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
