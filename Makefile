@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: signoff ci-top top-synth top-place top-groute top-clock top-grt top-route top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: signoff ci-top top-synth top-place top-groute top-clock top-grt top-route top-repair top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -219,9 +219,17 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	@echo "make: detailed route of pgdir_top"
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
+# Timing repair on the extracted routed database, with the repaired nets routed again
+$(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/repair_route.tcl $(SLICE_TIMING)
+
+$(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
+	@echo "make: timing repair of the routed pgdir_top"
+	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
+
 # Final database, DEF, netlist and extracted parasitics
-$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
+$(TOP)/final.sha256: $(TOP)/5_3_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_repair.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"
@@ -268,6 +276,7 @@ top-views: $(TOP)/views/pgdir_top_slow.lib
 top-clock: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-repair: $(TOP)/5_3_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -358,7 +367,18 @@ $(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO)/6_final.gds scripts/merge_gds.
 	  || (tail -20 $(TOP_ECO)/6_gds.log; exit 1)
 	mv $(TOP_ECO)/6_final.tmp.gds $@
 
-top-eco: $(TOP_ECO)/6_final.gds eco-views
+# The changed top's timing views: the top's layout with the changed slice's views
+$(TOP_ECO)/views/pgdir_top_slow.lib: $(TOP)/6_final.odb $(ECO_VIEWS)/pgdir_slice_slow.lib flow/pgdir_top/views.tcl
+	@mkdir -p $(TOP_ECO)/views
+	cp flow/constraints/pgdir_top.sdc $(TOP_ECO)/views/pgdir_top.sdc
+	cp $(TOP)/6_final.spef $(TOP_ECO)/views/pgdir_top.spef
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "make: $$corner views of pgdir_top with the changed slice"; \
+	  VIEW_CORNER=$$corner VIEWS_OUT=$(TOP_ECO)/views DESIGN=pgdir_top SLICE_VIEWS=$(ECO_VIEWS) $(OPENROAD) flow/pgdir_top/views.tcl \
+	    > $(TOP_ECO)/views_$$corner.log 2>&1 || { tail -20 $(TOP_ECO)/views_$$corner.log; exit 1; }; \
+	done
+
+top-eco: $(TOP_ECO)/6_final.gds $(TOP_ECO)/views/pgdir_top_slow.lib
 
 # Every check that CI runs, with a count of passed and failed steps
 ci:
@@ -385,6 +405,18 @@ unit-image:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/unit_image.tcl
 congestion-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(CONGESTION_STAGE) openroad -no_init -no_splash -exit -gui scripts/congestion_image.tcl
+
+# Hand-off folders in build/handoff with their manifest (also written to handoff/MANIFEST), and
+# with handoff-views the small text views in handoff/. Nothing is rebuilt: the files are taken as
+# they stand in build/. HANDOFF_RUNS names the run behind each design and level, for example
+# "base_slice=slice_signoff_7 eco_slice=slice_eco_2 base_top=top_route_2 eco_top=top_eco_1".
+.PHONY: handoff handoff-views
+HANDOFF_RUNS ?=
+handoff:
+	bash scripts/handoff.sh $(HANDOFF_RUNS)
+
+handoff-views:
+	bash scripts/handoff.sh --views $(HANDOFF_RUNS)
 
 clean-slice:
 	rm -rf $(BUILD)

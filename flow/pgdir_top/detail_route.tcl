@@ -11,9 +11,10 @@ top_load 5_1_grt
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Bound the detailed route. A route still above a few hundred violations after its fifth
-# iteration is stopped by hand and diagnosed.
-set detail_route_iterations 20
+# Bound the detailed route at its eight first iterations. The ninth, the first on stubborn
+# tiles, grew to 46 GB at 40% with twelve threads and was killed; the last violations go to the
+# repair stage's route.
+set detail_route_iterations 8
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
   -droute_end_iter $detail_route_iterations -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.rpt

@@ -3,7 +3,7 @@
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) final
 set ::clock_tree_built 1
-top_load 5_route
+top_load 5_3_repair
 
 # List the cells that have no logic
 set physical {}

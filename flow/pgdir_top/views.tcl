@@ -3,6 +3,9 @@
 source flow/lib/common.tcl
 set corner $::env(VIEW_CORNER)
 set views $build/views
+if {[info exists ::env(VIEWS_OUT)]} {
+  set views $::env(VIEWS_OUT)
+}
 file mkdir $views
 
 # Load one corner only, the slices by their view of the same corner

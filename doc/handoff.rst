@@ -1,0 +1,295 @@
+Palletjack-DIR hand-off notes
+=============================
+
+Palletjack-DIR is handed to chip integration as two levels: the directory slice
+``pgdir_slice``, which is hardened once and placed four times, and the top ``pgdir_top``,
+which holds the four slices, the transaction table, the snoop engine, the passing bus and the
+ring stop. Each level comes in two designs. The base design is built from the frozen RTL.
+The changed design (``eco``) carries the late change of the victim rule (Palletjack-DIR
+specification, section Late change), made as an ECO on the routed slice with its outline and
+pins unchanged. The top's own layout is the same in both designs, and only the slice inside
+it differs.
+
+Delivered files
+---------------
+
+You receive one folder for each design and level, ``build/handoff/DESIGN/LEVEL``, where
+DESIGN is ``base`` or ``eco`` and LEVEL is ``pgdir_slice`` or ``pgdir_top``. Every file is
+named after its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - final layout, with the standard cells as instances of the kit's GDS. The arrays have
+       no layout in the kit and stand as empty cells. The top's GDS contains the slice's
+       GDS of the same design.
+   * - ``LEVEL.lef``
+     - abstract of the outline, the pins and the blocked layers
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of each corner, for the ``func`` mode
+   * - ``LEVEL_slow.latency`` and the other two corners
+     - mean clock latency of the level's registers at that corner, in ps
+   * - ``LEVEL.v``
+     - final netlist, without tap, filler and decap cells
+   * - ``LEVEL.spef``
+     - extracted parasitics of the level's own nets
+   * - ``LEVEL.sdc``
+     - constraints of both modes
+   * - ``LEVEL.budget``
+     - port budgets, generated from the SDCs (section Port budgets)
+
+The folder ``build/handoff`` also contains ``MANIFEST``, which lists every file with its
+size in bytes, its SHA-256, the run that built it and the file that it was copied from. A
+copy of the manifest is kept in the repository as ``handoff/MANIFEST``. Check the hashes
+after you copy the folders.
+
+The small text views (LEF, the three Liberty files, the latency files, SDC and budgets) are
+also kept in the repository under ``handoff/DESIGN/LEVEL``, so that a change of a view
+shows in review. The netlists, SPEF and GDS are kept only in the build folder.
+
+Changed design
+~~~~~~~~~~~~~~
+
+The changed slice has its own GDS, netlist, SPEF, Liberty and latency files. Its LEF and
+SDC are the same as the base slice's, because the change keeps the outline and the pins.
+The changed top is the base top's layout with the changed slice merged into its GDS. Its
+netlist, LEF, SPEF and SDC are the base top's own, and its Liberty and latency files are
+written from the same layout with the changed slice's timing models.
+
+Corners and modes
+-----------------
+
+The Liberty files are written for three corners, each from one process corner of the ASAP7
+kit's NLDM libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Corner
+     - Kit libraries
+     - Use
+   * - ``slow``
+     - SS
+     - setup, at 0.63 V and 100 C, and hold
+   * - ``typical``
+     - TT
+     - power and information
+   * - ``fast``
+     - FF
+     - hold
+
+The kit's extraction rules hold one corner, so the SPEF is the same extraction for every
+corner. The timing models are written without the 5% OCV derate, so you must apply your
+own derates to the block's arcs. They keep the clock tree's insertion delay but no source
+latency, and the clock port has no driving cell. Balance your clock tree to the latency
+file of the same corner. The top's timing models are written with the slices' timing models
+of the same corner.
+
+The SDC holds two modes, chosen by the environment variable ``SIGNOFF_MODE`` before it is
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - ``clk`` period
+     - Setting
+   * - ``func``
+     - 1,000 ps
+     - ``scan_en`` held at 0; the ring clock at 4,000 ps, asynchronous to ``clk``
+   * - ``shift``
+     - 10,000 ps
+     - ``scan_en`` held at 1; both clocks at 10,000 ps from one source
+
+The Liberty files are written in ``func`` with ``scan_en`` left free, so they keep the scan
+arcs that the top's chains pass through. Time ``shift`` with the netlist, the SPEF and the
+SDC.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. At the slice
+boundary the slice keeps what is left of the period after the external delay (column
+"inside"), and the top keeps the rest (column "top"). The top's share still has to carry
+the 30 ps setup uncertainty and the boundary skew (Palletjack-DIR specification, section
+Timing targets and port budgets). The figures below are those of the budget files that
+``scripts/budgets.py`` writes from ``flow/constraints/pgdir_slice.sdc`` and
+``flow/constraints/pgdir_top.sdc``. All minimum delays are 0 ps.
+
+.. list-table:: Slice port budgets (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Direction
+     - ``func`` max
+     - ``func`` inside / top
+     - ``shift`` max
+     - ``shift`` inside / top
+   * - lookup
+     - ``lkp_valid``, ``lkp_data``
+     - input
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - lookup credit
+     - ``lkp_credit``
+     - output
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - response
+     - ``rsp_valid``, ``rsp_data``
+     - output
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - register chain
+     - ``reg_in_valid``, ``reg_in_data``
+     - input
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - register chain
+     - ``reg_out_valid``, ``reg_out_data``
+     - output
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - reset
+     - ``rst_n``
+     - input
+     - 600
+     - 400 / 600
+     - 600
+     - 9,400 / 600
+   * - scan
+     - ``scan_en``, ``scan_in``
+     - input
+     - 600
+     - 400 / 600
+     - 5,000
+     - 5,000 / 5,000
+   * - scan
+     - ``scan_out``
+     - output
+     - 600
+     - 400 / 600
+     - 5,000
+     - 5,000 / 5,000
+
+In ``shift`` the top passes each scan chain through a lockup latch that is open while
+``clk`` is low, so half of the shift period is left outside the slice on each side.
+
+.. list-table:: Top port budgets (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Clock
+     - ``func`` max
+     - ``shift`` max
+   * - request
+     - ``req0_*``, ``req1_*``
+     - ``clk``
+     - 500
+     - 500
+   * - completion
+     - ``cpl0_*``, ``cpl1_*``
+     - ``clk``
+     - 500
+     - 500
+   * - snoop
+     - ``snp_*``
+     - ``clk``
+     - 450
+     - 450
+   * - passing bus
+     - ``pass_in_*``, ``pass_out_*``
+     - ``clk``
+     - 400
+     - 400
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1,600
+     - 1,600
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 200
+     - 4,000
+   * - reset
+     - ``rst_n``, ``ring_rst_n``
+     - ``clk``, ``ring_clk``
+     - 0
+     - 0
+
+Each reset input of the top reaches only its own synchronizer, and its path is bounded by
+one period of that clock instead of an external delay.
+
+Rebuilding the hand-off
+-----------------------
+
+Build every level first, then collect the files and name the run behind each design and
+level::
+
+    make gds views DESIGN=pgdir_slice
+    make eco eco-views
+    make top-gds top-views
+    make top-eco
+    make handoff HANDOFF_RUNS="base_slice=RUN base_top=RUN eco_slice=RUN eco_top=RUN"
+
+``make handoff`` rebuilds nothing. It takes the files as they stand in ``build/``, checks
+that every one exists before it writes anything, and stops with the name of each file that
+is missing. It then writes the budget files, the folders and both copies of the manifest.
+A design and level whose run is not named is not handed off, and the script says so.
+``make handoff-views`` does the same and also renews the text views under ``handoff/``,
+each folder with a ``README`` that names the command and the run. A Liberty file over
+2 MiB is left out of the repository, and the ``README`` lists it.
+
+Flat timing per instance
+------------------------
+
+.. figures to be filled from the sign-off runs
+
+The setup and hold slack of each of the four slice instances, timed flat with both levels'
+parasitics, will be given here.
+
+The ECO and its spares
+----------------------
+
+.. figures to be filled from the sign-off runs
+
+The spare cells used by the change and the timing of the changed slice in its four placed
+contexts will be given here.
+
+Estimates resting on typical-only array views
+---------------------------------------------
+
+The arrays of both levels (``fakeram_256x64`` and ``fakeram_256x128`` in the slice,
+``fakeregfile_32x46`` and ``fakeregfile_64x64`` in the top) have a typical view only. The
+SDCs derate them by 10% early and late instead of the 5% on other cells, and the same
+typical view is read at every corner of the timing models.
+
+.. figures to be filled from the sign-off runs
+
+The figures that rest on these views will be listed here as estimates.
+
+Open items
+----------
+
+.. figures to be filled from the sign-off runs
+
+The hand-off items that are not yet closed will be listed here with their figures.
