@@ -638,7 +638,8 @@ Clocking
 --------
 
 ``clk`` enters at the west edge on the spine's centre line. A trunk with double width and
-spacing runs east along the spine and taps the clock pin of each slice. Because the pin
+spacing runs east along the spine and taps the clock pin of each slice through a tap net of
+signal width. Because the pin
 sits at the same place on all four slices, the taps of a north and south pair coincide.
 The top's registers are balanced to the slices' insertion delay, so the registers on the
 two sides of the boundary are clocked within 30 ps of each other. SRAM clock pins hang
@@ -683,8 +684,10 @@ stage builds the register trees of ``clk`` and ``ring_clk`` first, with clusters
 most 20 sinks within 40 um, and hangs each register file's clock pins one level above its
 nearest leaf buffer. It then builds the trunk: a repeater midway between the port and the
 split point, the split point midway between the two slice pin columns, and one tap buffer
-for each column, on nets of twice the signal width and spacing. The register tree hangs on
-the split point. Finally the flow compares the top's mean register latency at SS with the
+for each column, on nets of twice the signal width and spacing up to the tap buffers. The
+two tap nets, from each tap buffer to its pair of slice pins, are routed at the signal width
+and spacing, because a slice's clock pin is one M5 track on the slice's edge and its gcell
+lies under the slice's obstruction. The register tree hangs on the split point. Finally the flow compares the top's mean register latency at SS with the
 trunk's arrival at the slice pins plus the slice's own latency, and inserts delay buffers
 ahead of the register tree or ahead of the taps until the two agree within 12 ps.
 
