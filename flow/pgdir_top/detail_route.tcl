@@ -11,10 +11,10 @@ top_load 5_1_grt
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Bound the detailed route at its eight first iterations. The ninth, the first on stubborn
-# tiles, grew to 46 GB at 40% with twelve threads and was killed; the last violations go to the
-# repair stage's route.
-set detail_route_iterations 8
+# Bound the detailed route at its eight first iterations, 0 to 7. The ninth, the first on
+# stubborn tiles, grew to 46 GB at 40% with twelve threads, in two runs, and was killed. The
+# last violations go to the repair stage's route.
+set detail_route_iterations 7
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
   -droute_end_iter $detail_route_iterations -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.rpt

@@ -98,7 +98,7 @@ puts "repair: [dict size $touched_cells] cells and [dict size $touched] nets to 
 # Route them, bounded as the detailed route stage is
 set report $build/reports/5_3_congestion.rpt
 global_route -end_incremental -congestion_report_file $report
-detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter 7 -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 
 # Fill every row gap
