@@ -77,7 +77,7 @@ inputs() {
 budget_sdcs() {
   case $1 in
     base_*) echo "$from/pgdir_slice/views/pgdir_slice.sdc $from/pgdir_top/views/pgdir_top.sdc" ;;
-    eco_*) echo "$from/eco/views/pgdir_slice.sdc $from/pgdir_top_eco/views/pgdir_top.sdc" ;;
+    eco_*) echo "$from/eco/views/pgdir_slice.sdc $from/pgdir_top/views/pgdir_top.sdc" ;;
   esac
 }
 

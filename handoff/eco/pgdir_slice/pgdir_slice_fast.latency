@@ -1,0 +1,1 @@
+121.5

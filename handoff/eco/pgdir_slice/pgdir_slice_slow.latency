@@ -1,0 +1,1 @@
+186.2
