@@ -29,9 +29,13 @@ swaps the array pairs and keeps the strips beside the edge pins free, which brin
 global route on placement at the platform's 0.25 adjustment to no overflow (run
 `top_place_15`, `runs/pgdir_top_place_3.rst`). Its clock tree, with the kit's delay cells
 for hold repair, reaches -6.6 ps setup and +8.8 ps hold before routing (run `top_clock_5`,
-`runs/pgdir_top_clock_4.rst`), and a global route of it with 3 extra iterations still has 39
-overflow. The current flow has no routed top. The scan shift simulation passes on the final
-netlists of both levels; flat timing runs and fails on the old routed top.
+`runs/pgdir_top_clock_4.rst`). With the trunk's two tap nets routed at signal width, the
+global route after the tree ends without overflow (run `top_grt_3`), and the detailed route
+comes down to 37 violations after eight iterations (run `top_route_3`, both in
+`runs/pgdir_top_route_3.rst`). The timing repair on the extracted routed database, the final
+database, the GDS and the sign-off run of this layout have not been run yet, so the current
+flow has no signed-off top. The scan shift simulation passes on the final netlists of both
+levels; flat timing runs and fails on the old routed top.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -56,7 +60,7 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Top hold slack, func / shift | at least 0 | -12.5 ps at FF / -291.6 ps at SS | `top_signoff_1` |
 | Top static IR drop | at most 1.5% | 14.24% (VDD) | `top_signoff_1` |
 | Top clock-pin slew at TT | at most 60 ps | 100.7 ps | `top_signoff_1` |
-| Top router violations, DRC, LVS | clean | 40,538; 51,983 markers; 449 shorts | `top_signoff_1` |
+| Top router violations, DRC, LVS | clean | 40,538; 51,983 markers; 449 shorts (old flow). Current flow: 37 violations after eight iterations, not yet repaired or checked | `top_signoff_1`, `top_route_3` |
 | Top register clock latency at SS | balanced to the slices' registers within 30 ps | 507.4 ps; 30.6 to 35.1 ps from the slices' registers in flat timing | `top_signoff_1`, `scripts/flat_timing.sh` |
 | Flat timing across both levels | no negative slack | setup -114.6 ps inside the top, hold -18.0 ps slice to top at FF | `scripts/flat_timing.sh` on `top_route_2` |
 | Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
@@ -66,7 +70,7 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 | Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
 | Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
 | Top placed WNS at SS | at least -50 ps | -14.0 ps (ideal clocks) | `top_place_15` |
-| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; 39 after the tree with 3 extra iterations | `top_place_15`, `top_clock_5` |
+| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; 0 after the tree (27 of 30 extra iterations, 636,164 um) | `top_place_15`, `top_grt_3` |
 | SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_6` |
 | Changed slice (late victim rule) by ECO | SIGNOFF PASS, outline and pins kept | 29 passed; setup +133.9 ps, hold +4.9 ps at FF, 210 spare gates and 8 spare flops | `slice_eco_2` |
@@ -96,6 +100,9 @@ Other targets:
 |---|---|
 | `make gds views DESIGN=pgdir_slice` | the slice to GDS and its hand-off views (about 40 minutes on 8 threads) |
 | `make top-gds top-views` | the top around the slice's views: placement, clock tree, routing, GDS and hand-off views |
+| `make eco eco-views` | the late victim-rule change by ECO on the routed slice, and its hand-off views |
+| `make top-eco` | the top's layout with the changed slice: its GDS and timing views |
+| `make handoff HANDOFF_RUNS="base_slice=RUN ..."` | hand-off folders in `build/handoff` and `handoff/MANIFEST`; `make handoff-views` also renews the text views in `handoff/` |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each level, the scan shift simulation and the project's level scripts (hours, outside CI) |
 | `make model` | the two Murphi models (about two minutes) |
 
@@ -125,19 +132,22 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 | `tests/cases/` | directed cases written by `model/make_cases.py` |
 | `flow/` | the Tcl flow library, per-block scripts and the constraints by mode |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface guide and design-review record |
+| `doc/` | specification, interface guide, design-review record and hand-off notes |
+| `handoff/` | the slices' hand-off text views and the manifest, written by `make handoff-views` |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* The top's detailed route did not converge. It was bounded at five iterations and left
-  40,538 violations, most at the west edge, where the passing bus's west stage and the
-  hold buffers of its inputs crowd the rows beside the pins. The global route at the stock
-  adjustment hid this; at the platform's 0.25 it shows the same places. The next pass
-  needs a larger west stage region and a global route at 0.25 with no overflow before the
-  detailed route.
+* The top's detailed route of the current flow comes down to 37 violations after eight
+  iterations (`top_route_3`). Its ninth iteration, the router's first on stubborn tiles,
+  grew past 46 GB and was killed twice, so the route is bounded before it, and the repair
+  stage's own route is meant to clear the rest. That stage has not run yet.
+* The global route reads the top's timing much worse than the tree stage does (setup
+  -222.7 ps, hold -53.6 ps against -6.6 and +10.0 ps), because it routes the clock leaves
+  as signals on M2 and M3 while the tree is estimated on M5. The flow now repairs timing on
+  the extracted routed database instead; the leaves' layer is not fixed at its cause.
 * The top's static drop is 14.2%. The 1.6 um M8 and M9 straps, fed at one point per bump,
   are the likely cause; wider straps and pads were not tried.
 * The top's port registers are clocked about 500 ps after the port, and with 5% derates on
