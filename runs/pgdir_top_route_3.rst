@@ -170,8 +170,8 @@ violations and 536,290 um of wire:
    Short                2      0      0      0
 
 They are scattered over the spine, at most 6 in any 20 um square. Their cause was not read.
-The routed layout is pictured in ``runs/pgdir_top_5_route.png`` (``make image
-DESIGN=pgdir_top IMAGE_STAGE=5_route``).
+The routed layout is pictured in ``runs/pgdir_top_5_route.png``, drawn by
+``scripts/layout_image.tcl`` with ``DESIGN=pgdir_top`` and ``IMAGE_STAGE=5_route``.
 
 Repair on the routed database
 -----------------------------
