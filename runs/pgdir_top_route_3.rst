@@ -181,10 +181,46 @@ global route, times on the extracted wires, repairs setup and then hold (5 ps ma
 every cell that the repair did not add or resize, legalizes the rest without padding, drops
 the wires of every net whose pins or cells changed and routes them again with the same
 bound. Its Tcl was tried on the old routed database and on ``top_grt_3``. With the
-incremental route opened before the repair, the resizer worked on ``top_grt_3``. On the old
-database it stopped with RSZ-0074 on a net whose guides no longer matched, and with no
-incremental route open it crashed in the router's database callback. It has not run on
-``top_route_3`` yet.
+incremental route opened before the repair, the resizer worked on ``top_grt_3`` for three
+passes. On the old database it stopped with RSZ-0074, and with no incremental route open it
+crashed in the router's database callback.
+
+On ``top_route_3`` (run ``top_repair_3``) the extracted wires confirm what the global route
+read, and worse:
+
+.. list-table:: ``top_clock_5`` through ``top_route_3``, func, SS setup and FF hold
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - placement, after the tree
+     - -6.6
+     - -53.8
+     - +10.0
+   * - global route (``top_grt_3``)
+     - -222.7
+     - -124,370.6
+     - -53.6
+   * - extracted (``top_route_3``)
+     - -274.0
+     - -153,635.0
+     - -46.2
+
+The setup repair then stopped in its rebuffering move, which builds its trees from the
+incremental global route:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _42453_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39069_/Y' and net
+   '_13633_' at grid (180975, 113715): found route to 2 pins, expected 3
+
+So the stage does not work as written on a routed database. Setup without rebuffering
+(``-skip_buffering``) or a repair on the tree stage's side were not tried. With 1,324 setup
+endpoints at -274 ps, a repair after routing would in any case be large at the spine's
+density, and the cause, the leaves' layer, sits in the clock stage.
 
 Not done
 --------

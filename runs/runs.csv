@@ -84,3 +84,4 @@ top_place_15,4_groute,-131.2,-77742.3,-8.9,0,,5947.0,global route at 0.25 on pla
 top_clock_5,4_cts,-6.6,-53.8,8.8,,,6436.9,clock stage of top_place_15; 46355 cells; SLVT 5.9%; shift session: hold -46.4 at 33 endpoints before, +3.7 after 58 buffers; global route at 0.25 with 3 extra iterations (diagnostic, 4 threads): 39 overflow on 36 scattered gcells
 top_grt_3,5_1_grt,-222.7,-124370.6,-53.6,0,,6445.4,global route of top_clock_5 with the two clock tap nets routed without the trunk rule: 0 overflow after 27 of 30 extra iterations; 636164 um; global-route parasitics; no timing repair (the repair on these parasitics moved the spine's cells 37232 um in all and the incremental route did not converge)
 top_route_3,5_route,,,,,37,,detailed route of top_grt_3 bounded at iterations 0 to 7 (32134 8223 6816 656 135 52 37 37 violations); 536290 um; the ninth iteration (stubborn tiles) grew to 46 GB at 12 threads and was killed in two earlier runs
+top_repair_3,5_3_repair,-274.0,-153635.0,-46.2,,,6445.4,extracted top_route_3 before repair (1324 setup endpoints); the setup repair stopped with RSZ-0074 (rebuffering builds trees from the incremental global route whose guides miss a pin); no database written

@@ -32,9 +32,10 @@ for hold repair, reaches -6.6 ps setup and +8.8 ps hold before routing (run `top
 `runs/pgdir_top_clock_4.rst`). With the trunk's two tap nets routed at signal width, the
 global route after the tree ends without overflow (run `top_grt_3`), and the detailed route
 comes down to 37 violations after eight iterations (run `top_route_3`, both in
-`runs/pgdir_top_route_3.rst`). The timing repair on the extracted routed database, the final
-database, the GDS and the sign-off run of this layout have not been run yet, so the current
-flow has no signed-off top. The scan shift simulation passes on the final netlists of both
+`runs/pgdir_top_route_3.rst`). On extracted wires that route reads setup -274.0 ps and
+hold -46.2 ps (run `top_repair_3`), and the flow's repair on the routed database stopped in
+its first pass (RSZ-0074), so the current flow has no final database, GDS or sign-off run of
+the top. The scan shift simulation passes on the final netlists of both
 levels; flat timing runs and fails on the old routed top.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
@@ -143,11 +144,14 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
 * The top's detailed route of the current flow comes down to 37 violations after eight
   iterations (`top_route_3`). Its ninth iteration, the router's first on stubborn tiles,
   grew past 46 GB and was killed twice, so the route is bounded before it, and the repair
-  stage's own route is meant to clear the rest. That stage has not run yet.
+  stage's own route is meant to clear the rest. That stage stopped in its setup repair
+  (RSZ-0074: the resizer's rebuffering builds trees from the incremental global route, whose
+  guides miss a pin of a net) before it routed anything (`top_repair_3`).
 * The global route reads the top's timing much worse than the tree stage does (setup
   -222.7 ps, hold -53.6 ps against -6.6 and +10.0 ps), because it routes the clock leaves
-  as signals on M2 and M3 while the tree is estimated on M5. The flow now repairs timing on
-  the extracted routed database instead; the leaves' layer is not fixed at its cause.
+  as signals on M2 and M3 while the tree is estimated on M5. The extracted route confirms it
+  (setup -274.0 ps at 1,324 endpoints, hold -46.2 ps). The leaves' layer is not fixed at its
+  cause, in the clock stage.
 * The top's static drop is 14.2%. The 1.6 um M8 and M9 straps, fed at one point per bump,
   are the likely cause; wider straps and pads were not tried.
 * The top's port registers are clocked about 500 ps after the port, and with 5% derates on
