@@ -194,15 +194,17 @@ $(TOP)/4_groute.odb: $(TOP)/3_place.odb
 	@echo "make: global route of pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/global_route.tcl > $(TOP)/4_groute.log 2>&1 || (tail -20 $(TOP)/4_groute.log; exit 1)
 
-# Clock tree: register trees, the trunk to the slices, and the balance between them
+# Clock tree: register trees, the trunk to the slices, and the balance between them. The clock
+# and global route stages run at seven threads, as the runs top_clock_6 and top_grt_5 did, so
+# that a rebuild repeats them.
 $(TOP)/clock.sha256: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_BASE) flow/pgdir_top/clock.tcl flow/pgdir_top/shift_hold.tcl $(SLICE_TIMING) \
 	  $(SLICE_VIEWS)/pgdir_slice_slow.latency
 
 $(TOP)/4_cts.odb: $(TOP)/clock.sha256
 	@echo "make: clock tree of pgdir_top"
-	$(TOP_OPENROAD) flow/pgdir_top/clock.tcl > $(TOP)/4_cts.log 2>&1 || (tail -20 $(TOP)/4_cts.log; exit 1)
-	$(TOP_OPENROAD) flow/pgdir_top/shift_hold.tcl > $(TOP)/4_shift.log 2>&1 || (tail -20 $(TOP)/4_shift.log; exit 1)
+	FLOW_THREADS=7 $(TOP_OPENROAD) flow/pgdir_top/clock.tcl > $(TOP)/4_cts.log 2>&1 || (tail -20 $(TOP)/4_cts.log; exit 1)
+	FLOW_THREADS=7 $(TOP_OPENROAD) flow/pgdir_top/shift_hold.tcl > $(TOP)/4_shift.log 2>&1 || (tail -20 $(TOP)/4_shift.log; exit 1)
 
 # Global route and repair, then detailed route and fill
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
@@ -210,7 +212,7 @@ $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	@echo "make: global route of pgdir_top"
-	$(TOP_OPENROAD) flow/pgdir_top/route.tcl > $(TOP)/5_1_grt.log 2>&1 || (tail -20 $(TOP)/5_1_grt.log; exit 1)
+	FLOW_THREADS=7 $(TOP_OPENROAD) flow/pgdir_top/route.tcl > $(TOP)/5_1_grt.log 2>&1 || (tail -20 $(TOP)/5_1_grt.log; exit 1)
 
 $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_BASE) flow/pgdir_top/detail_route.tcl

@@ -85,3 +85,6 @@ top_clock_5,4_cts,-6.6,-53.8,8.8,,,6436.9,clock stage of top_place_15; 46355 cel
 top_grt_3,5_1_grt,-222.7,-124370.6,-53.6,0,,6445.4,global route of top_clock_5 with the two clock tap nets routed without the trunk rule: 0 overflow after 27 of 30 extra iterations; 636164 um; global-route parasitics; no timing repair (the repair on these parasitics moved the spine's cells 37232 um in all and the incremental route did not converge)
 top_route_3,5_route,,,,,37,,detailed route of top_grt_3 bounded at iterations 0 to 7 (32134 8223 6816 656 135 52 37 37 violations); 536290 um; the ninth iteration (stubborn tiles) grew to 46 GB at 12 threads and was killed in two earlier runs
 top_repair_3,5_3_repair,-274.0,-153635.0,-46.2,,,6445.4,extracted top_route_3 before repair (1324 setup endpoints); the setup repair stopped with RSZ-0074 (rebuffering builds trees from the incremental global route whose guides miss a pin); no database written
+top_clock_6,4_cts,-0.3,-0.8,6.2,,,6455.5,clock stage of top_place_15 with leaf clusters of 16 registers within 25 um and clock gates clustered in fours within 40 um (was 30 within 50 um and gates within 221 um); 46308 cells; 2448 func hold buffers; shift session: hold -58.2 before, +6.2 after; register mean 395.5 ps against the slices' 386.5 ps; 7 threads
+top_grt_4,5_1_route_before_repair,-105.4,-72960.6,-26.2,0,,6455.5,global route of top_clock_6 with only the trunk's three nets keeping a non-default rule: 0 overflow after 12 of 30 extra iterations; 632125 um; global-route parasitics before repair (top_grt_3 read -222.7 and -53.6 here); the repair with the global route as the resizer's source had not ended its first 1500 moves after 40 minutes and was stopped
+top_grt_5,5_1_grt,-91.9,-38721.0,-6.8,0,,6524.0,the route of top_grt_4 repaired on its own parasitics read back as fixed (setup +20.1 and hold +10.0 with changed nets estimated from placement; 361 resized cells, 31 buffers, 6 clones, 4 hold buffers) and the changed nets routed incrementally; 46934 cells; the worst path is cpl0_ready behind a 141 ps HB4xp67 input hold buffer; 7 threads

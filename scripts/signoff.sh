@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-# Build the slice, then the top around the slice's views
+# Build the base slice, then the top around the slice's views
 step build_slice make gds views DESIGN=pgdir_slice
 step build_top make top-gds top-views
 
@@ -36,6 +36,14 @@ step scan_shift bash scripts/scan_shift.sh
 step fourstate sh scripts/check_fourstate.sh
 step flat_timing bash scripts/flat_timing.sh --jobs 4
 step levels openroad -no_init -exit scripts/check_levels.tcl
+
+# The late change: the ECO on the routed slice, its views, and the top with the changed slice
+step build_eco make eco eco-views top-eco
+step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs"
+step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs"
+step scan_shift_eco bash scripts/scan_shift.sh --slice build/eco/6_final.v --top build/pgdir_top/6_final.v
+step flat_timing_eco bash scripts/flat_timing.sh --jobs 4 --slice-netlist build/eco/6_final.v \
+  --slice-spef build/eco/6_final.spef --out build/levels/flat_eco
 
 echo "signoff: summary"
 echo "$passed passed, $failed failed"

@@ -51,3 +51,21 @@ top = "pgdir_slice_tb"
 files = ["tb/pgdir_slice_tb.sv"]
 plusargs = ["+test=counters"]
 timescale = "1ns/1ps"
+
+# the slice's committed text views, written by make views and copied into handoff/ by
+# make handoff-views, equal the ones just built
+[[rebuilt]]
+committed = "handoff/base/pgdir_slice/pgdir_slice.lef"
+built = "build/pgdir_slice/views/pgdir_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_slice/pgdir_slice_*.lib"
+built = "build/pgdir_slice/views/pgdir_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_slice/pgdir_slice.sdc"
+built = "build/pgdir_slice/views/pgdir_slice.sdc"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_slice/pgdir_slice_*.latency"
+built = "build/pgdir_slice/views/pgdir_slice_*.latency"

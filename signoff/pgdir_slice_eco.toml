@@ -62,3 +62,21 @@ top = "pgdir_slice_tb"
 files = ["tb/pgdir_slice_tb.sv"]
 plusargs = ["+test=counters"]
 timescale = "1ns/1ps"
+
+# the changed slice's committed text views, written by make eco-views and copied into handoff/
+# by make handoff-views, equal the ones just built
+[[rebuilt]]
+committed = "handoff/eco/pgdir_slice/pgdir_slice.lef"
+built = "build/eco/views/pgdir_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_slice/pgdir_slice_*.lib"
+built = "build/eco/views/pgdir_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_slice/pgdir_slice.sdc"
+built = "build/eco/views/pgdir_slice.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_slice/pgdir_slice_*.latency"
+built = "build/eco/views/pgdir_slice_*.latency"

@@ -9,8 +9,15 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_span 60.0
-set clock_cluster_size 30
-set clock_cluster_diameter 50
+# Leaf clusters of at most 16 registers within 25 um, and clock gates in fours within 40 um.
+# The router takes the leaf nets as signal nets onto M2 and M3 (about 40 ohm/um), while the tree
+# is estimated on M5 (19 ohm/um): with clusters of 30 within 50 um, and clock gates clustered
+# over up to 221 um, one leaf read 107 ps at FF after the global route and the top read setup
+# -222.7 ps and hold -53.6 ps there. Short leaves keep that difference small.
+set clock_cluster_size 16
+set clock_cluster_diameter 25
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter 40
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_group 16
 set clock_delay_buffer BUFx4_ASAP7_75t_L
@@ -137,7 +144,9 @@ set root_nets [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTer
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -no_obstruction_aware -repair_clock_nets \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -no_obstruction_aware -repair_clock_nets \
   -clk_nets $root_nets
 
 # List the tree's buffers that drive registers below a net

@@ -39,8 +39,10 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Repair setup, then hold
-repair_timing -setup -repair_tns 100 -max_passes 200
+# Repair setup, then hold. Setup is repaired without new buffers and clones: the resizer builds
+# a rebuffered net from the incremental global route, whose guides on a routed database can miss
+# a pin (RSZ-0074 on net _13633_, run top_repair_3). Sizing and pin swaps need no new net.
+repair_timing -setup -repair_tns 100 -max_passes 200 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 flow_report 5_3_repaired
 

@@ -20,18 +20,28 @@ unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4
 set_placement_padding -global -left 1 -right 1
 set_wire_rc -clock -layer M5
 
-# The trunk's last nets, from each tap buffer to its two slice clock pins, are routed without the
-# trunk's double width and spacing. A slice pin is one 24 nm M5 track on the slice's edge, inside
-# the abstract's obstruction, and its gcell lies wholly under that obstruction: with the rule,
-# the global route could enter it on no track, and each tap net and the slices' rst_n pins
-# beside it kept one overflow that no iteration removed (39 overflow after 3 iterations with
-# the rule, 32 without it; without it the overflow was gone after 27 of 30 iterations).
+# Only the trunk keeps a non-default rule. The trunk's last nets, from each tap buffer to its
+# two slice clock pins, are routed without the trunk's double width and spacing: a slice pin is
+# one 24 nm M5 track on the slice's edge, inside the abstract's obstruction, and its gcell lies
+# wholly under that obstruction. With the rule, the global route could enter it on no track,
+# and each tap net and the slices' rst_n pins beside it kept one overflow that no iteration
+# removed (39 overflow after 3 iterations with the rule, 32 without it; without it the overflow
+# was gone after 27 of 30 iterations). The tree builder's own rules on the register tree's upper
+# nets go too: where the route stays congested it takes a rule off one net and starts its
+# iterations again, and after a timing repair the incremental route did that for over 30
+# minutes without converging.
+set kept_rules 0
+set dropped_rules 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match clk_trunk_tap_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    puts "route: [$net getName] routed without the trunk's rule"
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[string match clk_trunk_* [$net getName]] && ![string match clk_trunk_tap_* [$net getName]]} {
+    incr kept_rules
+    continue
   }
+  $net setNonDefaultRule NULL
+  incr dropped_rules
 }
+puts "route: $kept_rules trunk nets keep their rule, $dropped_rules nets routed without one"
 
 # Global route
 pin_access
@@ -51,12 +61,39 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup and hold are repaired on the routed database with extracted parasitics, not here. On
-# global-route parasitics the clock leaves, which the router takes as signal nets onto M2 and
-# M3, read up to 50 ps slower than the tree's M5 estimate, so setup read -222.7 ps and hold
-# -53.6 ps where the tree had left -6.6 ps and +10.0 ps. Repaired here, 956 resized cells and
-# the hold buffers moved the spine's cells 37,232 um in all at 85% utilization, and the
-# incremental route then no longer converged.
+# Repair setup, then hold, on global-route parasitics. The router takes the clock leaves as
+# signal nets onto M2 and M3, and long signal nets read slower than the placement estimate
+# (setup -105.4 ps and hold -26.2 ps here against -0.3 and +6.2 after the tree, run top_grt_4).
+# The extracted routed top read setup 51 ps worse than the global route and hold 7 ps better
+# (run top_repair_3), so setup is repaired with a margin and hold with a small one. The global
+# route's parasitics are written out and read back as fixed parasitics, and the resizer
+# estimates the nets that it changes from placement. With the global route as its source it
+# routed each changed net again as it went, and its setup repair had not ended its first 1,500
+# moves after 40 minutes; this way it took 5 minutes. The changed nets are routed at the end,
+# in one incremental route opened before the repair.
+set route_setup_margin 20
+set route_hold_margin 10
+set route_spef $build/5_1_grt_estimate.spef
+file delete {*}[glob -nocomplain [file rootname $route_spef]*]
+estimate_parasitics -global_routing -spef_file $route_spef
+set route_spefs [lsort [glob -nocomplain [file rootname $route_spef]*]]
+puts "route: global-route parasitics in $route_spefs"
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef [file rootname $route_spef]_$corner.spef
+  if {![file exists $spef]} {
+    set spef $route_spef
+  }
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
+file delete {*}$route_spefs
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
