@@ -408,6 +408,22 @@ unit-image:
 congestion-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(CONGESTION_STAGE) openroad -no_init -no_splash -exit -gui scripts/congestion_image.tcl
 
+# Port budget files of both levels from the SDCs in the views, as make handoff writes them,
+# for the sign-off's comparison with the committed ones
+.PHONY: budgets budgets-eco
+budgets:
+	@mkdir -p build/budgets/base/pgdir_slice build/budgets/base/pgdir_top
+	@for level in pgdir_slice pgdir_top; do \
+	  $(PYTHON) scripts/budgets.py --level $$level --slice-sdc build/pgdir_slice/views/pgdir_slice.sdc \
+	    --top-sdc build/pgdir_top/views/pgdir_top.sdc --out build/budgets/base/$$level/$$level.budget || exit 1; \
+	done
+budgets-eco:
+	@mkdir -p build/budgets/eco/pgdir_slice build/budgets/eco/pgdir_top
+	@for level in pgdir_slice pgdir_top; do \
+	  $(PYTHON) scripts/budgets.py --level $$level --slice-sdc build/eco/views/pgdir_slice.sdc \
+	    --top-sdc build/pgdir_top/views/pgdir_top.sdc --out build/budgets/eco/$$level/$$level.budget || exit 1; \
+	done
+
 # Hand-off folders in build/handoff with their manifest (also written to handoff/MANIFEST), and
 # with handoff-views the small text views in handoff/. Nothing is rebuilt: the files are taken as
 # they stand in build/. HANDOFF_RUNS names the run behind each design and level, for example

@@ -270,10 +270,79 @@ parasitics, will be given here.
 The ECO and its spares
 ----------------------
 
-.. figures to be filled from the sign-off runs
+The changed slice is the routed base slice with the victim rule's new logic built from spare
+cells that were placed with the base beside the sharer array (run ``slice_eco_2``, described
+in the run record of the slice ECO). No cell was added, removed, resized or moved, and the
+outline, pins and pin order are those of the base. Only wiring changed: the router rerouted
+822 nets, nine of them clock nets rerouted as neighbours.
 
-The spare cells used by the change and the timing of the changed slice in its four placed
-contexts will be given here.
+.. list-table:: Spare cells of the slice
+   :header-rows: 1
+
+   * - Cell
+     - Placed
+     - Used
+     - Left
+   * - ``INVx1``
+     - 50
+     - 19
+     - 31
+   * - ``NAND2x1``
+     - 60
+     - 58
+     - 2
+   * - ``NOR2x1``
+     - 60
+     - 41
+     - 19
+   * - ``AOI22x1``
+     - 40
+     - 32
+     - 8
+   * - ``OAI22x1``
+     - 40
+     - 40
+     - 0
+   * - ``XOR2x1``
+     - 20
+     - 20
+     - 0
+   * - ``BUFx2``
+     - 30
+     - 0
+     - 30
+   * - ``SDFHx1``
+     - 8
+     - 8
+     - 0
+
+No spare flop, ``OAI22x1`` or ``XOR2x1`` is left, so a further change of this size needs new
+spares.
+
+.. list-table:: Base and changed slice, each judged alone (runs ``slice_signoff_6`` and ``slice_eco_2``)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Changed
+   * - setup slack, SS (ps)
+     - +131.5
+     - +133.9
+   * - hold slack, FF (ps)
+     - +7.4
+     - +4.9
+   * - static drop, VDD / VSS
+     - 0.274% / 0.170%
+     - 0.275% / 0.170%
+   * - power, workload at TT (mW)
+     - 33.73
+     - 33.75
+   * - mean register clock latency, SS (ps)
+     - 185.3
+     - 186.2
+
+The changed slice's hold slack at FF, +4.9 ps, is below the 6 ps that flat timing has been
+seen to take from a block's hold, so its hold paths need flat timing in each placed context.
 
 Estimates resting on typical-only array views
 ---------------------------------------------

@@ -88,3 +88,6 @@ top_repair_3,5_3_repair,-274.0,-153635.0,-46.2,,,6445.4,extracted top_route_3 be
 top_clock_6,4_cts,-0.3,-0.8,6.2,,,6455.5,clock stage of top_place_15 with leaf clusters of 16 registers within 25 um and clock gates clustered in fours within 40 um (was 30 within 50 um and gates within 221 um); 46308 cells; 2448 func hold buffers; shift session: hold -58.2 before, +6.2 after; register mean 395.5 ps against the slices' 386.5 ps; 7 threads
 top_grt_4,5_1_route_before_repair,-105.4,-72960.6,-26.2,0,,6455.5,global route of top_clock_6 with only the trunk's three nets keeping a non-default rule: 0 overflow after 12 of 30 extra iterations; 632125 um; global-route parasitics before repair (top_grt_3 read -222.7 and -53.6 here); the repair with the global route as the resizer's source had not ended its first 1500 moves after 40 minutes and was stopped
 top_grt_5,5_1_grt,-91.9,-38721.0,-6.8,0,,6524.0,the route of top_grt_4 repaired on its own parasitics read back as fixed (setup +20.1 and hold +10.0 with changed nets estimated from placement; 361 resized cells, 31 buffers, 6 clones, 4 hold buffers) and the changed nets routed incrementally; 46934 cells; the worst path is cpl0_ready behind a 141 ps HB4xp67 input hold buffer; 7 threads
+top_route_4,5_route,,,,,56,,detailed route of top_grt_5 bounded at iterations 0 to 7 (34198 9052 7651 931 177 81 62 56 violations); 547235 um; 12 threads; peak 22.7 GB
+top_repair_4,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,extracted top_route_4 before repair (1423 setup endpoints); the setup repair without rebuffering and cloning stopped at once with RSZ-0074 on net _13633_ (the routed database's guides miss a pin); no database written
+top_repair_5,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,as top_repair_4 with a fresh global route before the repair and every move allowed; stopped with RSZ-0074 on net7956 (found route to 1 pins, expected 5) during the setup repair; no database written

@@ -25,7 +25,7 @@ step() {
 
 # Build the base slice, then the top around the slice's views
 step build_slice make gds views DESIGN=pgdir_slice
-step build_top make top-gds top-views
+step build_top make top-gds top-views budgets
 
 # Run the sign-off command on the slice first, since the top's levels check reads its verdict
 step signoff_slice signoff run signoff/pgdir_slice.toml -j "$jobs"
@@ -38,7 +38,7 @@ step flat_timing bash scripts/flat_timing.sh --jobs 4
 step levels openroad -no_init -exit scripts/check_levels.tcl
 
 # The late change: the ECO on the routed slice, its views, and the top with the changed slice
-step build_eco make eco eco-views top-eco
+step build_eco make eco eco-views top-eco budgets-eco
 step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs"
 step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs"
 step scan_shift_eco bash scripts/scan_shift.sh --slice build/eco/6_final.v --top build/pgdir_top/6_final.v

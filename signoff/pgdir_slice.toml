@@ -69,3 +69,8 @@ built = "build/pgdir_slice/views/pgdir_slice.sdc"
 [[rebuilt]]
 committed = "handoff/base/pgdir_slice/pgdir_slice_*.latency"
 built = "build/pgdir_slice/views/pgdir_slice_*.latency"
+
+# the slice's port budgets, written by make budgets from the views' SDCs
+[[rebuilt]]
+committed = "handoff/base/pgdir_slice/pgdir_slice.budget"
+built = "build/budgets/base/pgdir_slice/pgdir_slice.budget"

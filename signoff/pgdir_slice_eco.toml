@@ -80,3 +80,8 @@ built = "build/eco/views/pgdir_slice.sdc"
 [[rebuilt]]
 committed = "handoff/eco/pgdir_slice/pgdir_slice_*.latency"
 built = "build/eco/views/pgdir_slice_*.latency"
+
+# the changed slice's port budgets, written by make budgets-eco from the views' SDCs
+[[rebuilt]]
+committed = "handoff/eco/pgdir_slice/pgdir_slice.budget"
+built = "build/budgets/eco/pgdir_slice/pgdir_slice.budget"
