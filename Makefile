@@ -221,7 +221,8 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	@echo "make: detailed route of pgdir_top"
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
-# Timing repair on the extracted routed database, with the repaired nets routed again
+# Timing repair on the extracted routed database, with the repaired nets routed again. Not in
+# the chain to the final database: its incremental detailed route crashes on this top.
 $(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/repair_route.tcl $(SLICE_TIMING)
 
@@ -230,8 +231,8 @@ $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
 
 # Final database, DEF, netlist and extracted parasitics
-$(TOP)/final.sha256: $(TOP)/5_3_repair.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_repair.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
+$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"

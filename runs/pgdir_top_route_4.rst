@@ -194,6 +194,47 @@ before it opened the incremental route, and repaired with every move (run ``top_
 That stopped too, with RSZ-0074 on ``net7956`` (found route to 1 pins, expected 5), in the
 setup repair. The likely cause, not checked, is that a move that changes a net's pins leaves
 the incremental global route behind until it closes, so that a later move on the same net
-finds an old tree. The stage now repairs setup by
-sizing alone (no rebuffering, cloning, pin swaps or buffer removal), after the fresh global
-route, and then hold.
+finds an old tree. With setup repaired by sizing alone
+(no rebuffering, cloning, pin swaps or buffer removal) after the fresh global route, the
+repair ran through (run ``top_repair_6``, whose first attempt stopped after the legalization
+because its script was edited while it ran):
+
+.. list-table:: ``top_repair_6`` on extracted wires, changed nets estimated from placement
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Endpoints
+     - Hold WNS (ps)
+   * - before repair
+     - -124.8
+     - -106,715.4
+     - 1,423
+     - -7.0
+   * - after sizing 801 cells
+     - -17.6
+     - -135.5
+     - 25
+     -
+   * - after 8 hold buffers
+     - -17.6
+     - -135.5
+     - 25
+     - +5.3
+
+672 cells and 1,766 nets had to be routed again. The detailed route then reported pins not
+visited on many nets, since the fresh global route's guides did not follow the wires already
+routed, and crashed (checkConnectivity break on net ``clk``, then a segmentation fault). With the database's own guides kept and setup again repaired by sizing alone (run
+``top_repair_7``), the resizer met no RSZ-0074. It took setup from -124.8 to -58.9 ps
+(TNS -9,846.6 ps) and hold from -7.0 to +5.3 ps with 9 buffers, on the same parasitics as
+before, and left 1,378 cells and 3,112 nets to route again. The detailed route reported
+11,196 pins not visited and crashed in the same way (checkConnectivity break on net
+``snp_data[14]``). The guides that the incremental global route writes for the touched nets
+do not match what the detailed route expects of a routed database; that was not diagnosed
+further in this pass.
+
+So the repair stage does not complete on this top. The final database is now taken from the
+detailed route (``top_route_4``), with its 56 violations and its extracted timing of setup
+-124.8 ps and hold -7.0 ps, and the repair stage stays outside the chain (``make
+top-repair``).

@@ -91,3 +91,5 @@ top_grt_5,5_1_grt,-91.9,-38721.0,-6.8,0,,6524.0,the route of top_grt_4 repaired 
 top_route_4,5_route,,,,,56,,detailed route of top_grt_5 bounded at iterations 0 to 7 (34198 9052 7651 931 177 81 62 56 violations); 547235 um; 12 threads; peak 22.7 GB
 top_repair_4,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,extracted top_route_4 before repair (1423 setup endpoints); the setup repair without rebuffering and cloning stopped at once with RSZ-0074 on net _13633_ (the routed database's guides miss a pin); no database written
 top_repair_5,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,as top_repair_4 with a fresh global route before the repair and every move allowed; stopped with RSZ-0074 on net7956 (found route to 1 pins, expected 5) during the setup repair; no database written
+top_repair_6,5_3_repaired,-17.6,-135.5,5.3,,,6536.0,as top_repair_5 with setup repaired by sizing alone: 801 resized cells took setup from -124.8 to -17.6 (25 endpoints) and 8 buffers hold from -7.0 to +5.3 on extracted wires with changed nets estimated from placement; 672 cells and 1766 nets to route again; the detailed route then reported pins not visited on many nets (the fresh global route's guides did not match the routed wires) and crashed after checkConnectivity break on net clk; no database written
+top_repair_7,5_3_repaired,-58.9,-9846.6,5.3,,,6539.0,repair stage with the database's own guides and setup repaired by sizing alone (no RSZ-0074): setup -124.8 to -58.9 and hold -7.0 to +5.3 (9 buffers) on extracted wires with changed nets estimated from placement; 1378 cells and 3112 nets to route again; the detailed route reported 11196 pins not visited and crashed after checkConnectivity break on net snp_data[14]; no database written; the final database is taken from top_route_4

@@ -17,7 +17,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 
 # Open an incremental global route, then time on the extracted wires. The resizer estimates
-# the nets that it changes from placement.
+# the nets that it changes from placement. A fresh global route here (run top_repair_6) gave
+# the repair trees that matched its nets, but its guides no longer matched the routed wires,
+# and the detailed route then reported pins not visited on many nets and crashed
+# (checkConnectivity break, then a segmentation fault).
 remove_fillers
 global_route -start_incremental
 set_wire_rc -clock -layer M5
@@ -39,10 +42,13 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Repair setup, then hold. Setup is repaired without new buffers and clones: the resizer builds
-# a rebuffered net from the incremental global route, whose guides on a routed database can miss
-# a pin (RSZ-0074 on net _13633_, run top_repair_3). Sizing and pin swaps need no new net.
-repair_timing -setup -repair_tns 100 -max_passes 200 -skip_buffering -skip_gate_cloning
+# Repair setup by sizing alone, then hold. The resizer builds some moves' trees from the global
+# route, and the guides that the routed database keeps miss a pin of some nets: the repair
+# stopped at once with RSZ-0074 on net _13633_ (found route to 2 pins, expected 3) in run
+# top_repair_4 even without rebuffering and cloning, and with every move after a fresh global
+# route it stopped on net7956 (found route to 1 pins, expected 5) in run top_repair_5.
+repair_timing -setup -repair_tns 100 -max_passes 200 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 flow_report 5_3_repaired
 
