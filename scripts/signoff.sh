@@ -41,7 +41,8 @@ step levels openroad -no_init -exit scripts/check_levels.tcl
 step build_eco make eco eco-views top-eco budgets-eco
 step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs"
 step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs"
-step scan_shift_eco bash scripts/scan_shift.sh --slice build/eco/6_final.v --top build/pgdir_top/6_final.v
+step scan_shift_eco bash scripts/scan_shift.sh --slice build/eco/6_final.v \
+  --slice-chains build/pgdir_slice/reports/scan_chains.txt --top build/pgdir_top/6_final.v
 step flat_timing_eco bash scripts/flat_timing.sh --jobs 4 --slice-netlist build/eco/6_final.v \
   --slice-spef build/eco/6_final.spef --out build/levels/flat_eco
 

@@ -1,6 +1,7 @@
 # Top hand-off views
 
 source flow/lib/common.tcl
+source flow/pgdir_top/layout.tcl
 set corner $::env(VIEW_CORNER)
 set views $build/views
 if {[info exists ::env(VIEWS_OUT)]} {
