@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Whole build and sign-off of every level
+# Whole build and sign-off of every level, base and changed design. Steps that need only the
+# slice run beside the top's build, so that the whole run fits in an afternoon on 15 cores.
 set -u
 cd "$(dirname "$0")/.."
-jobs=${SIGNOFF_JOBS:-8}
-passed=0
-failed=0
-failures=""
+export TMPDIR=${TMPDIR:-/tmp}
+jobs=${SIGNOFF_JOBS:-5}
+mkdir -p build
+results=build/signoff_steps.csv
+echo "step,verdict,seconds" > "$results"
 
 step() {
   local name="$1"
@@ -13,42 +15,52 @@ step() {
   echo "signoff: running $name"
   local start=$SECONDS
   if "$@" >"build/signoff_$name.log" 2>&1; then
-    passed=$((passed + 1))
     echo "signoff: $name passed in $((SECONDS - start)) s"
+    echo "$name,passed,$((SECONDS - start))" >> "$results"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of build/signoff_$name.log:"
     tail -n 20 "build/signoff_$name.log"
+    echo "$name,failed,$((SECONDS - start))" >> "$results"
   fi
 }
 
-# Build the base slice, then the top around the slice's views
+# Build the base slice
 step build_slice make gds views DESIGN=pgdir_slice
+
+# Beside the top's build: the slice's sign-off, then the ECO on the routed slice and its sign-off
+(
+  step signoff_slice signoff run signoff/pgdir_slice.toml -j "$jobs" --record
+  step build_slice_eco make eco eco-views
+  step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs" --record
+) &
+slice_side=$!
 step build_top make top-gds top-views budgets
+wait "$slice_side"
 
-# Run the sign-off command on the slice first, since the top's levels check reads its verdict
-step signoff_slice signoff run signoff/pgdir_slice.toml -j "$jobs"
-step signoff_top signoff run signoff/pgdir_top.toml -j "$jobs"
+# The top with the base slice and with the changed slice, side by side; the project's own checks
+# after them
+(
+  step build_top_eco make top-eco budgets-eco
+  step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs" --record
+) &
+eco_side=$!
+step signoff_top signoff run signoff/pgdir_top.toml -j "$jobs" --record
+wait "$eco_side"
 
-# Run the project's own checks
 step scan_shift bash scripts/scan_shift.sh
 step fourstate sh scripts/check_fourstate.sh
 step flat_timing bash scripts/flat_timing.sh --jobs 4
 step levels openroad -no_init -exit scripts/check_levels.tcl
-
-# The late change: the ECO on the routed slice, its views, and the top with the changed slice
-step build_eco make eco eco-views top-eco budgets-eco
-step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs"
-step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs"
 step scan_shift_eco bash scripts/scan_shift.sh --slice build/eco/6_final.v \
   --slice-chains build/pgdir_slice/reports/scan_chains.txt --top build/pgdir_top/6_final.v
 step flat_timing_eco bash scripts/flat_timing.sh --jobs 4 --slice-netlist build/eco/6_final.v \
   --slice-spef build/eco/6_final.spef --out build/levels/flat_eco
 
+passed=$(grep -c ',passed,' "$results")
+failed=$(grep -c ',failed,' "$results")
 echo "signoff: summary"
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
-  echo "signoff: failed steps:$failures"
+  echo "signoff: failed steps: $(grep ',failed,' "$results" | cut -d, -f1 | tr '\n' ' ')"
   exit 1
 fi
