@@ -64,36 +64,59 @@ global_route -end_incremental
 # Repair setup, then hold, on global-route parasitics. The router takes the clock leaves as
 # signal nets onto M2 and M3, and long signal nets read slower than the placement estimate
 # (setup -105.4 ps and hold -26.2 ps here against -0.3 and +6.2 after the tree, run top_grt_4).
-# The extracted routed top read setup 51 ps worse than the global route and hold 7 ps better
-# (run top_repair_3), so setup is repaired with a margin and hold with a small one. The global
-# route's parasitics are written out and read back as fixed parasitics, and the resizer
-# estimates the nets that it changes from placement. With the global route as its source it
-# routed each changed net again as it went, and its setup repair had not ended its first 1,500
-# moves after 40 minutes; this way it took 5 minutes. The changed nets are routed at the end,
-# in one incremental route opened before the repair.
+# The global route's parasitics are written out and read back as fixed parasitics, and the
+# resizer estimates the nets that it changes from placement. With the global route as its
+# source it routed each changed net again as it went, and its setup repair had not ended its
+# first 1,500 moves after 40 minutes; this way a round takes minutes. The changed nets are
+# routed at the end of each round, in one incremental route opened before the repair.
+#
+# The placement estimate of a changed net is far more optimistic than its global route: in one
+# round the resizer saw setup go from -97.1 to +20.1 ps, and the global route of the result
+# read -91.9 (run top_grt_5). Each round therefore starts from the global route of the last,
+# and the rounds stop when a round gains less than a picosecond. Hold buffers sized at the tree
+# stage that stand on setup-violating paths with hold to spare are trimmed first in each round
+# (flow/pgdir_top/hold_trim.tcl).
+source flow/pgdir_top/hold_trim.tcl
 set route_setup_margin 20
 set route_hold_margin 10
+set route_rounds 4
 set route_spef $build/5_1_grt_estimate.spef
-file delete {*}[glob -nocomplain [file rootname $route_spef]*]
-estimate_parasitics -global_routing -spef_file $route_spef
-set route_spefs [lsort [glob -nocomplain [file rootname $route_spef]*]]
-puts "route: global-route parasitics in $route_spefs"
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set spef [file rootname $route_spef]_$corner.spef
-  if {![file exists $spef]} {
-    set spef $route_spef
+proc route_read_estimate {route_spef} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set spef [file rootname $route_spef]_$corner.spef
+    if {![file exists $spef]} {
+      set spef $route_spef
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
-file delete {*}$route_spefs
+set last_wns ""
+for {set round 1} {$round <= $route_rounds} {incr round} {
+  file delete {*}[glob -nocomplain [file rootname $route_spef]*]
+  estimate_parasitics -global_routing -spef_file $route_spef
+  set route_spefs [lsort [glob -nocomplain [file rootname $route_spef]*]]
+  global_route -start_incremental
+  route_read_estimate $route_spef
+  set wns [worst_slack -max]
+  puts "route: round $round starts at setup [format %.1f $wns] ps, hold [format %.1f [worst_slack -min]] ps on the global route"
+  if {$last_wns ne "" && $wns < $last_wns + 1.0} {
+    global_route -end_incremental
+    file delete {*}$route_spefs
+    puts "route: round $round gained less than 1 ps on the last; rounds end"
+    break
+  }
+  set last_wns $wns
+  trim_hold_buffers $route_hold_margin
+  # A swapped cell leaves the parasitics in a state that the resizer refuses (EST-0104): read
+  # them again
+  route_read_estimate $route_spef
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 200
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
+  file delete {*}$route_spefs
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
