@@ -261,8 +261,11 @@ foreach x $column_x {
   incr index
 }
 
-# Give the trunk twice the width and spacing of a signal wire, from the slice pins up to the port
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Give the trunk twice the spacing of a signal wire, from the slice pins up to the port. Its width
+# stays at the layer's minimum: the kit's rules bar a width of an even multiple of the minimum,
+# and a double-width trunk left 17 width markers (M4.W.3, M5.W.3, M6.W.3) and a bent M5 wire at
+# its split point in run top_signoff_2.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets {}
 set tap_inputs {}
 foreach pin_name $slice_clock_pins {

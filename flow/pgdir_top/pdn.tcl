@@ -36,7 +36,10 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$strap_pit
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$strap_pitch_m9 / 2 - $mesh_width}] \
   -pitch $strap_pitch_m9 -offset $offset_m9 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the M2 rails to the M7 straps end in V6 arrays: at pdngen's default 66 nm cut
+# pitch their cuts stand 34 nm apart, where the kit's rules want 45 (47,309 V6.S.1-2-3 markers
+# in run top_signoff_2), so they take the 78 nm pitch of the other V6 arrays
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the upper cuts as the kit's rules need, since pdngen's default arrays are too dense there
