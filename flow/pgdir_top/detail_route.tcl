@@ -19,7 +19,14 @@ detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/
   -droute_end_iter $detail_route_iterations -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
-# Fill every row gap
+# Fill every row gap. The placement blockages (the strips beside the edge pins and the clock taps)
+# go first: the filler placement leaves them empty, and each empty strip cuts a row's n-well into
+# an island with no tap (56 of them in run top_signoff_2, between x 218.0 and 226.3 um).
+set blockages [[ord::get_db_block] getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "route: [llength $blockages] placement blockages removed before fill"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
