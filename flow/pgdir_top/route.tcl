@@ -55,8 +55,10 @@ if {[file exists $report] && [file size $report] > 0} {
   error "route: global route left overflow, see $report"
 }
 
-# Repair slew and capacitance on routed wires
-repair_design
+# Repair slew and capacitance on routed wires, with a margin: the global route's parasitics read
+# 4 slews over the limit where the extracted top had 105 pins over 320 ps at SS, worst 424.5 ps on
+# the scan enable's clock gate pins in the passing bus (run top_signoff_2)
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
