@@ -21,6 +21,12 @@ unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The crossings between clk and ring_clk read hold 21 ps worse after routing than here, at FF
+# (-11.5 ps at the ring stop's Gray pointer synchronizers, run top_signoff_2). In this session
+# only, they get 30 ps of hold uncertainty in place of the constraints' 8.
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # Repair hold at both corners, then legalize
 set hold_margin 10
 report_worst_slack -min -digits 1
