@@ -208,7 +208,7 @@ $(TOP)/4_cts.odb: $(TOP)/clock.sha256
 
 # Global route and repair, then detailed route and fill
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_BASE) flow/pgdir_top/route.tcl flow/pgdir_top/hold_trim.tcl $(SLICE_TIMING)
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_BASE) flow/pgdir_top/route.tcl flow/pgdir_top/hold_trim.tcl flow/pgdir_top/slice_hold.tcl $(SLICE_TIMING)
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	@echo "make: global route of pgdir_top"

@@ -79,6 +79,8 @@ global_route -end_incremental
 # stage that stand on setup-violating paths with hold to spare are trimmed first in each round
 # (flow/pgdir_top/hold_trim.tcl).
 source flow/pgdir_top/hold_trim.tcl
+source flow/pgdir_top/slice_hold.tcl
+set slice_capture_pins [top_slice_capture_margin 20]
 set route_setup_margin 20
 set route_hold_margin 10
 set route_rounds 4
@@ -119,6 +121,8 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
   file delete {*}$route_spefs
 }
+# The slice capture registers' extra margin was for the repair only
+set_clock_uncertainty -hold 8 $slice_capture_pins
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
