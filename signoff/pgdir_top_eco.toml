@@ -15,10 +15,12 @@ base = "build/pgdir_top"
 # patched into build/eco/rtl by make eco-rtl.
 [files]
 synth = "build/pgdir_top/1_synth.v"
-odb = "build/pgdir_top/6_final.odb"
+odb = "build/pgdir_top_eco/6_final.odb"
 gds = "build/pgdir_top_eco/6_final.gds"
 
-# the change is inside the slices, whose outline and pins stay, so the top's layout stays as it is
+# the change is inside the slices, whose outline and pins stay, so the top's layout stays as it is:
+# make top-eco copies the base top's database, and any repair that the changed slice called for
+# would be made on that copy
 [frozen]
 start = "$base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
