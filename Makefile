@@ -221,10 +221,13 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	@echo "make: detailed route of pgdir_top"
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
-# Timing repair on the extracted routed database, with the repaired nets routed again. Not in
-# the chain to the final database: its incremental detailed route crashes on this top.
+# ECO on the extracted routed database: hold buffers on setup-violating paths swapped for faster
+# ones, and their nets routed again. Not in the chain to the final database: on this top the
+# router's first iteration after the ECO read over a million violations (run top_repair_8), and
+# the wider repairs before it crashed the router.
 $(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/repair_route.tcl $(SLICE_TIMING)
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/repair_route.tcl flow/pgdir_top/hold_trim.tcl \
+	  $(SLICE_TIMING)
 
 $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
 	@echo "make: timing repair of the routed pgdir_top"

@@ -1,4 +1,9 @@
-# Top timing repair on the routed database
+# Top ECO on the routed database: trim the hold buffers that stand on setup-violating paths
+#
+# Not in the chain to the final database. On the final commit's routed top the trim took setup
+# from -158.9 to -120.4 ps on extracted wires (32 buffers swapped, 56 nets to route again), and
+# the detailed route then read 1,177,660 violations at 30% of its first iteration and was
+# stopped (run top_repair_8).
 
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
@@ -11,49 +16,30 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Extract the routed wires
+# Time on the extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
-
-# Open an incremental global route, then time on the extracted wires. The resizer estimates
-# the nets that it changes from placement. A fresh global route here (run top_repair_6) gave
-# the repair trees that matched its nets, but its guides no longer matched the routed wires,
-# and the detailed route then reported pins not visited on many nets and crashed
-# (checkConnectivity break, then a segmentation fault).
-remove_fillers
-global_route -start_incremental
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 flow_report 5_3_repair_before
 
-# Note each cell's master and place, and each net's pins
+# The last round of the global route's repair can stack hold buffers on an input port's path
+# after that round's trim: four on req1_data[51] in the final commit's global route (run
+# top_grt_8), which read setup -122.7 ps there. The trim swaps them here on extracted wires. Wider repairs on the
+# routed database (sizing hundreds of cells) left thousands of nets for the router, whose
+# incremental run then crashed (runs top_repair_6 and top_repair_7); this one changes only
+# hold buffers, and routes only their two nets each.
+source flow/pgdir_top/hold_trim.tcl
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [net_pins $net]
-}
-
-# Repair setup by sizing alone, then hold. The resizer builds some moves' trees from the global
-# route, and the guides that the routed database keeps miss a pin of some nets: the repair
-# stopped at once with RSZ-0074 on net _13633_ (found route to 2 pins, expected 3) in run
-# top_repair_4 even without rebuffering and cloning, and with every move after a fresh global
-# route it stopped on net7956 (found route to 1 pins, expected 5) in run top_repair_5.
-repair_timing -setup -repair_tns 100 -max_passes 200 -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+trim_hold_buffers 5
 flow_report 5_3_repaired
 
-# Legalize only new and resized cells. The spine stands at 85% utilization, so the rest stay
-# locked where the router left them, and the repair gets no padding.
+# Legalize the swapped cells only
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -68,45 +54,31 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "repair: [llength $locked] cells kept in place"
 
-# Find every net whose pins changed or whose cells moved or were resized
-set touched_cells {}
+# Drop the wires of every net of a swapped or moved cell and route them again
+set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq \
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] eq \
       [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  dict set touched_cells $name 1
-}
-set touched {}
-foreach name [dict keys $touched_cells] {
-  foreach iterm [[$block findInst $name] getITerms] {
+  incr changed
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+      dict set touched [$net getName] $net
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-
-# Drop their old wires
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+puts "repair: $changed cells swapped or moved, [dict size $touched] nets to route again"
+global_route -start_incremental
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "repair: [dict size $touched_cells] cells and [dict size $touched] nets to route again"
-
-# Route them, bounded as the detailed route stage is
-set report $build/reports/5_3_congestion.rpt
-global_route -end_incremental -congestion_report_file $report
-detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter 7 -drc_report_iter_step 1 -verbose 1
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter 4 -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 
 # Fill every row gap
