@@ -373,12 +373,6 @@ $(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO)/6_final.gds scripts/merge_gds.
 	  || (tail -20 $(TOP_ECO)/6_gds.log; exit 1)
 	mv $(TOP_ECO)/6_final.tmp.gds $@
 
-# The changed top's own database: the top's layout as it is, since the change calls for no repair
-# at the top. The sign-off's frozen check compares it with the base top's database.
-$(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb
-	@mkdir -p $(TOP_ECO)
-	cp $(TOP)/6_final.odb $@
-
 # The changed top's timing views: the top's layout with the changed slice's views
 $(TOP_ECO)/views/pgdir_top_slow.lib: $(TOP)/6_final.odb $(ECO_VIEWS)/pgdir_slice_slow.lib flow/pgdir_top/views.tcl
 	@mkdir -p $(TOP_ECO)/views
@@ -390,7 +384,7 @@ $(TOP_ECO)/views/pgdir_top_slow.lib: $(TOP)/6_final.odb $(ECO_VIEWS)/pgdir_slice
 	    > $(TOP_ECO)/views_$$corner.log 2>&1 || { tail -20 $(TOP_ECO)/views_$$corner.log; exit 1; }; \
 	done
 
-top-eco: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/views/pgdir_top_slow.lib
+top-eco: $(TOP_ECO)/6_final.gds $(TOP_ECO)/views/pgdir_top_slow.lib
 
 # Every check that CI runs, with a count of passed and failed steps
 ci:
