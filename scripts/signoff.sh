@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Whole build and sign-off of every level, base and changed design. Steps that need only the
-# slice run beside the top's build, so that the whole run fits in an afternoon on 15 cores.
+# Whole build and sign-off of every level, base and changed design. The slice's ECO is built
+# beside the top, and the base and changed designs are signed off side by side.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
@@ -27,23 +27,22 @@ step() {
 # Build the base slice
 step build_slice make gds views DESIGN=pgdir_slice
 
-# Beside the top's build: the slice's sign-off, then the ECO on the routed slice and its sign-off
-(
-  step signoff_slice signoff run signoff/pgdir_slice.toml -j "$jobs" --record
-  step build_slice_eco make eco eco-views
-  step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs" --record
-) &
+# The ECO on the routed slice beside the top's build. The sign-off runs wait for both levels'
+# views, since the committed port budgets that they compare are written from both levels' SDCs.
+step build_slice_eco make eco eco-views &
 slice_side=$!
 step build_top make top-gds top-views budgets
 wait "$slice_side"
 
-# The top with the base slice and with the changed slice, side by side; the project's own checks
-# after them
+# Each level's sign-off before the top's, whose levels check reads the slice's verdict: the base
+# design and the changed one side by side
 (
   step build_top_eco make top-eco budgets-eco
+  step signoff_slice_eco signoff run signoff/pgdir_slice_eco.toml -j "$jobs" --record
   step signoff_top_eco signoff run signoff/pgdir_top_eco.toml -j "$jobs" --record
 ) &
 eco_side=$!
+step signoff_slice signoff run signoff/pgdir_slice.toml -j "$jobs" --record
 step signoff_top signoff run signoff/pgdir_top.toml -j "$jobs" --record
 wait "$eco_side"
 
