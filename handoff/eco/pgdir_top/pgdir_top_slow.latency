@@ -1,0 +1,1 @@
+405.9

@@ -1,0 +1,1 @@
+323.1
