@@ -262,10 +262,103 @@ each folder with a ``README`` that names the command and the run. A Liberty file
 Flat timing per instance
 ------------------------
 
-.. figures to be filled from the sign-off runs
+``scripts/flat_timing.sh`` times both levels flat, with the top's netlist and SPEF and each
+instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
+slack of each instance is below, with the class of path that gives it: inside the slice, top
+to slice, slice to top, or inside the top. The top routed by run ``top_route_6`` was timed
+with the base slice (``slice_signoff_8``) and with the changed slice (``slice_eco_3``).
 
-The setup and hold slack of each of the four slice instances, timed flat with both levels'
-parasitics, will be given here.
+.. list-table:: Base design, worst slack per instance (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Setup, func, SS
+     - Hold, func, FF
+     - Hold, func, SS
+     - Hold, shift, SS
+     - Hold, shift, FF
+   * - ``u_slice_nw``
+     - +131.4 (top to slice)
+     - +7.3 (inside)
+     - +39.3 (inside)
+     - +43.5 (inside)
+     - +15.6 (inside)
+   * - ``u_slice_ne``
+     - +111.4 (top to slice)
+     - +7.3 (inside)
+     - +39.6 (inside)
+     - +43.5 (inside)
+     - +15.6 (inside)
+   * - ``u_slice_sw``
+     - +120.5 (top to slice)
+     - +7.3 (inside)
+     - +39.2 (inside)
+     - +43.5 (inside)
+     - +15.6 (inside)
+   * - ``u_slice_se``
+     - +120.5 (top to slice)
+     - +7.3 (inside)
+     - +39.5 (inside)
+     - +43.5 (inside)
+     - +15.6 (inside)
+   * - top
+     - -159.4 (inside the top)
+     - +4.5
+     - +22.6
+     - +15.9
+     - +4.5
+
+.. list-table:: Changed design, worst slack per instance (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Setup, func, SS
+     - Hold, func, FF
+     - Hold, func, SS
+     - Hold, shift, SS
+     - Hold, shift, FF
+   * - ``u_slice_nw``
+     - +134.6 (top to slice)
+     - +4.9 (inside)
+     - +35.8 (inside)
+     - +43.5 (inside)
+     - +15.5 (inside)
+   * - ``u_slice_ne``
+     - +114.5 (top to slice)
+     - +4.9 (inside)
+     - +35.8 (inside)
+     - +43.5 (inside)
+     - +15.5 (inside)
+   * - ``u_slice_sw``
+     - +123.7 (top to slice)
+     - +4.9 (inside)
+     - +35.8 (inside)
+     - +43.5 (inside)
+     - +15.5 (inside)
+   * - ``u_slice_se``
+     - +123.6 (top to slice)
+     - +4.9 (inside)
+     - +35.8 (inside)
+     - +43.5 (inside)
+     - +15.5 (inside)
+   * - top
+     - -162.4 (inside the top)
+     - +4.5
+     - +22.6
+     - +15.9
+     - +4.5
+
+Hold is met at every instance in both designs, modes and corners. Setup fails inside the top
+only, on ``req1_data[51]`` into ``u_ingress1.main_data[51]``, an input path on which the
+route stage's last repair round stacked four hold buffers. Every slice instance meets setup
+by more than 110 ps.
+
+The script also measures the clock at the boundary: the mean arrival at the top's registers
+on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
+In the base design ``u_slice_nw`` reads 30.2 and 34.9 ps and ``u_slice_sw`` 32.7 and 37.4 ps,
+over the limit; ``u_slice_ne`` (24.6 and 29.2 ps) and ``u_slice_se`` (20.2 and 24.9 ps) are
+within it. The changed design reads 30.1 and 33.2 ps at ``u_slice_nw`` and 32.6 and 35.7 ps at
+``u_slice_sw``.
 
 The ECO and its spares
 ----------------------
@@ -352,13 +445,54 @@ The arrays of both levels (``fakeram_256x64`` and ``fakeram_256x128`` in the sli
 SDCs derate them by 10% early and late instead of the 5% on other cells, and the same
 typical view is read at every corner of the timing models.
 
-.. figures to be filled from the sign-off runs
+These figures rest on those views and are estimates, read by the flow's timer on the final
+databases with their extracted parasitics and the derates of the constraints:
 
-The figures that rest on these views will be listed here as estimates.
+.. list-table:: Array paths (ps)
+   :header-rows: 1
+
+   * - Level and run
+     - Read, setup, SS
+     - Write, setup, SS
+     - Read, hold, FF
+     - Write, hold, FF
+   * - slice, ``slice_signoff_8``
+     - +368.3
+     - +258.9
+     - +131.4
+     - +24.3
+   * - top, ``top_route_6``
+     - +512.4
+     - -68.6 (``u_replay.u_bank0`` write enable)
+     - +152.8
+     - +18.0
+
+The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
+workload at TT come from the macros, the slices' models included (run ``top_signoff_5``).
 
 Open items
 ----------
 
-.. figures to be filled from the sign-off runs
+The top is not signed off, in either design. Its open items, each with its figure, are the
+rows of ``signoff/pending`` (runs ``top_signoff_5`` and ``top_eco_signoff_3``):
 
-The hand-off items that are not yet closed will be listed here with their figures.
+* Setup -173.1 ps at SS in func, 1,253 of 14,678 endpoints: input paths on which the route
+  stage's last repair round stacked hold buffers, then paths from ``u_ingress0.main_data``
+  into the replay queue. Hold is met in both modes at every corner.
+* 163 router violations, 138 of them M3 shorts to VDD or VSS at the grid's M2-to-M7 via
+  stacks, and 4 LVS shorts. The GDS and netlist of the top are therefore not yet fit for
+  tape-out.
+* Slew over 320 ps at 25 pins at SS, worst 418.2 ps.
+* The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
+  stitched through; the sign-off command cannot describe inserted scan on a hardened
+  block's pins (a ``tool:`` row). The scan shift simulation stands in for them.
+* Flat timing: setup inside the top as above, and the top's registers 30.2 and 32.7 ps from
+  the registers of ``u_slice_nw`` and ``u_slice_sw`` against 30 ps.
+
+The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
+those of this open layout. The top's sign-off configurations do not yet name them under
+``[[rebuilt]]``.
+
+The slice is signed off in both designs (``slice_signoff_8``, ``slice_eco_3``) and has no open
+item. Its hold at FF, +7.4 ps base and +4.9 ps changed alone, reads +7.3 and +4.9 ps inside
+each instance in flat timing.

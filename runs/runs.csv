@@ -93,3 +93,20 @@ top_repair_4,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,extracted top_route_4 bef
 top_repair_5,5_3_repair,-124.8,-106715.4,-7.0,,,6524.0,as top_repair_4 with a fresh global route before the repair and every move allowed; stopped with RSZ-0074 on net7956 (found route to 1 pins, expected 5) during the setup repair; no database written
 top_repair_6,5_3_repaired,-17.6,-135.5,5.3,,,6536.0,as top_repair_5 with setup repaired by sizing alone: 801 resized cells took setup from -124.8 to -17.6 (25 endpoints) and 8 buffers hold from -7.0 to +5.3 on extracted wires with changed nets estimated from placement; 672 cells and 1766 nets to route again; the detailed route then reported pins not visited on many nets (the fresh global route's guides did not match the routed wires) and crashed after checkConnectivity break on net clk; no database written
 top_repair_7,5_3_repaired,-58.9,-9846.6,5.3,,,6539.0,repair stage with the database's own guides and setup repaired by sizing alone (no RSZ-0074): setup -124.8 to -58.9 and hold -7.0 to +5.3 (9 buffers) on extracted wires with changed nets estimated from placement; 1378 cells and 3112 nets to route again; the detailed route reported 11196 pins not visited and crashed after checkConnectivity break on net snp_data[14]; no database written; the final database is taken from top_route_4
+top_signoff_2,6_final,-136.6,,-11.5,,56,6470.0,make signoff from a clean checkout at commit 96697bd (scripts/signoff.sh of 9572b62): every stage repeated top_place_15 to top_route_4 exactly; whole run SIGNOFF FAIL pgdir_top 19 passed; drop 1.12%/1.18% and clock checks now pass; V6.S.1-2-3 47309 markers in the grid's M2-to-M7 stacks; 56 n-wells with no tap; 105 pins over 320 ps slew; hold -7.0 ps func FF and -11.5 ps shift FF
+top_grt_6,5_1_grt,-43.4,-15807.0,9.4,,,,analysis on the top_grt_5 database: 170 of 3110 hold buffers on setup-violating paths (169 HB4xp67); the hold trim took the global route from -91.9 to -65.6 ps (TNS -38721 to -30991); two further repair rounds from the last round's global route reached -55.2 and -43.4 ps
+top_grt_7,5_1_grt,-60.7,-29520.5,9.2,0,,6530.6,commit 68c9f62 from the clock stage of the clean build: four repair rounds from each round's global route with the hold trim (rounds start at -97.1 -92.8 -59.1 -54.6 ps); 46985 cells
+top_route_5,6_final,-104.0,-79235.7,3.0,,22,,detailed route of top_grt_7 bounded at iterations 0 to 7 (34327 8830 8171 611 101 30 22 22 violations); extracted final database; whole signoff run (top_signoff_3, not recorded): 20 passed, setup -104.05 ps at 1272 endpoints, func hold met, shift hold -17.5 ps, 111 pins over 320 ps slew
+top_route_5b,5_route,,,,,16,,detailed_route again on the top_route_5 database with its wires kept, bounded at four iterations, 4 threads, 19.7 GB: 22 to 16 violations in the first iteration, 16 after the fourth; about 30 minutes; not in the flow
+top_place_16,3_place,-14.0,-14.3,-9.9,,,5947.0,commit c95c8f4 from its floorplan: the grid's M2-to-M7 stacks at a 78 nm V6 cut pitch; placement figures as top_place_15
+top_clock_7,4_cts,,,1.8,,,6458.9,clock stage of top_place_16 with the trunk rule at double spacing and minimum width; shift session with 30 ps hold uncertainty on the clk and ring_clk crossings: hold -80.2 ps before its repair and +1.8 ps after; 46341 cells; register mean 395.5 ps against the slices' 386.5 ps
+top_grt_8,5_1_grt,-122.7,-12313.0,-0.7,0,,6594.3,global route of top_clock_7: repair_design with 30% slew and 20% capacitance margins (90 violations, 74 buffers); slice capture registers with 20 ps extra hold uncertainty; rounds start at -125.2 -64.4 -56.7 -42.9 ps; the last round's hold repair stacked four hold buffers on req1_data[51]; 47547 cells; 632032 um
+top_route_6,6_final,-158.9,-58081.5,4.5,,170,,detailed route of top_grt_8 bounded at iterations 0 to 7 (37781 12200 11606 1662 504 260 212 170 violations); placement blockages removed before fill; extracted final database
+top_repair_8,5_3_repair,-120.4,-57446.3,4.5,,,,hold-trim ECO on the extracted top_route_6 database: 32 hold buffers swapped and 56 nets to route again; the detailed route read 1177660 violations at 30% of its first iteration and was stopped; no database written
+slice_signoff_8,6_final,131.5,0.0,7.4,,0,1668.0,whole signoff run of the slice built by make signoff from a clean checkout at commit 96697bd (the layout of slice_signoff_6; hand-off views equal byte for byte) run again once the budgets existed: SIGNOFF PASS pgdir_slice 29 passed; drop 0.274%; clock slew 39.4 ps; recorded
+slice_eco_3,6_final,133.9,0.0,4.9,,0,,whole signoff run of the ECO slice built by the same make signoff, run again once the budgets existed: SIGNOFF PASS pgdir_slice-eco 30 passed; drop 0.275%; recorded
+top_eco_signoff_1,6_final,-136.6,,-11.5,,56,,whole run of pgdir_top-eco in the same make signoff: the same misses as top_signoff_2, and frozen stopped with 'frozen.start is the final layout itself'
+top_signoff_4,6_final,-173.1,-58500,4.5,,163,6540.3,whole signoff run of top_route_6 (commit c95c8f4): 20 passed; hold met in both modes at every corner; drop 1.15%; DRC clean in 125 of 621 windows; 163 router violations (138 M3 shorts to VDD or VSS at the grid's M2-to-M7 stacks); 4 LVS shorts; 25 pins over 320 ps slew at SS; ir, clocks and drc failed only on stale pending rows
+top_eco_signoff_2,6_final,-173.1,-58500,4.5,,163,,whole run of pgdir_top-eco on top_route_6 with the slice of slice_eco_3: 23 passed; frozen refused a copy of the base database as well ('frozen.start is the final layout itself')
+top_signoff_5,6_final,-173.1,-58500,4.5,,163,6540.3,whole signoff run of top_route_6 with the pending list brought up to date: SIGNOFF OPEN pgdir_top 23 passed; open equiv rtl routing lvs slack electrical; recorded
+top_eco_signoff_3,6_final,-173.1,-58500,4.5,,163,,whole run of pgdir_top-eco on top_route_6 with the slice of slice_eco_3, no frozen section: SIGNOFF OPEN pgdir_top-eco 23 passed; same open items; recorded

@@ -8,35 +8,33 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_2`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_6`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
 
 ## Status
 
-Not signed off as a whole. The slice signs off: its whole run ends `SIGNOFF PASS
-pgdir_slice: 29 passed` (run `slice_signoff_7` at commit f5a005e, the layout of
-`slice_signoff_6` with the slice bench added to its checks). The late victim-rule change is
-made as an ECO on that routed slice and signs off on its own: `SIGNOFF PASS pgdir_slice-eco:
-29 passed` (run `slice_eco_2`, commit df38387, described in `runs/slice_eco.rst`). It has
-not been put into the top.
+Not signed off as a whole. Both slice designs sign off, and the top does not.
 
-The top is not signed off. Its routed layout and its whole sign-off run (`top_signoff_1`)
-come from an earlier version of the top flow (commit 32d8b93), which fails, and its open
-items stand in `signoff/pending`. The current flow places the passing-bus stages by script,
-swaps the array pairs and keeps the strips beside the edge pins free, which brings the
-global route on placement at the platform's 0.25 adjustment to no overflow (run
-`top_place_15`, `runs/pgdir_top_place_3.rst`). Its clock tree, with the kit's delay cells
-for hold repair, reaches -6.6 ps setup and +8.8 ps hold before routing (run `top_clock_5`,
-`runs/pgdir_top_clock_4.rst`). With the trunk's two tap nets routed at signal width, the
-global route after the tree ends without overflow (run `top_grt_3`), and the detailed route
-comes down to 37 violations after eight iterations (run `top_route_3`, both in
-`runs/pgdir_top_route_3.rst`). On extracted wires that route reads setup -274.0 ps and
-hold -46.2 ps (run `top_repair_3`), and the flow's repair on the routed database stopped in
-its first pass (RSZ-0074), so the current flow has no final database, GDS or sign-off run of
-the top. The scan shift simulation passes on the final netlists of both
-levels; flat timing runs and fails on the old routed top.
+* Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_8`, recorded in
+  `runs/signoff.csv`). It was built by `make signoff` from a clean checkout of commit 96697bd
+  with an empty build folder, which repeated the layout of `slice_signoff_6` byte for byte in
+  its hand-off views (`runs/make_signoff_1.rst`).
+* Changed slice, the late victim-rule change made as an ECO on that routed slice:
+  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
+  the ECO is described in `runs/slice_eco.rst`).
+* Top: the whole run of the build of commit c95c8f4 (run `top_signoff_5`, recorded) ends
+  `SIGNOFF OPEN pgdir_top: 23 passed`, open in setup, slew, router violations, LVS shorts
+  and the two netlist comparisons; each miss stands in `signoff/pending` with its figure.
+  Hold is met in both modes at every corner, and the static drop, the clock checks and DRC
+  pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_3`) ends `SIGNOFF OPEN
+  pgdir_top-eco: 23 passed` with the same open items. The record of the fifth route pass
+  (`runs/pgdir_top_route_5.rst`) gives the changes and their figures.
+* Flat timing of both levels (`scripts/flat_timing.sh`) meets hold at SS and FF in both
+  modes for every instance of both designs, and fails setup inside the top only (-159.4 ps
+  base, -162.4 ps changed) and the 30 ps boundary clock at two of the four slices. The scan
+  shift simulation passes on the final netlists of both designs (48 segments each).
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -47,43 +45,37 @@ Every figure names the run that made it. Runs are listed in `runs/runs.csv`, wit
 of each run that decided something in `runs/*.rst`. Sign-off figures are those recorded in
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
+The slice figures come from the clean build at commit 96697bd and the top figures from the
+build of commit c95c8f4; the top's flow files are unchanged from c95c8f4 to the commit that
+states these figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | bench `workload` |
-| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | bench `workload` |
-| Idle lookup latency, pin to pin | at most 11 cycles | 11 | bench `idle_latency` |
-| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_4` |
-| Top cells (estimate 16,000; ceiling 32,000) | synthesis at most 1.5 times the ceiling | 39,197 from synthesis, 34,989 without buffers and ties | `top_signoff_1` |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps (routed, extracted) | `slice_signoff_6` |
-| Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF (routed, extracted) | `slice_signoff_6` |
-| Top setup slack, SS, func | at least 0 | -114.6 ps (routed with violations, extracted) | `top_signoff_1` |
-| Top hold slack, func / shift | at least 0 | -12.5 ps at FF / -291.6 ps at SS | `top_signoff_1` |
-| Top static IR drop | at most 1.5% | 14.24% (VDD) | `top_signoff_1` |
-| Top clock-pin slew at TT | at most 60 ps | 100.7 ps | `top_signoff_1` |
-| Top router violations, DRC, LVS | clean | 40,538; 51,983 markers; 449 shorts (old flow). Current flow: 37 violations after eight iterations, not yet repaired or checked | `top_signoff_1`, `top_route_3` |
-| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 507.4 ps; 30.6 to 35.1 ps from the slices' registers in flat timing | `top_signoff_1`, `scripts/flat_timing.sh` |
-| Flat timing across both levels | no negative slack | setup -114.6 ps inside the top, hold -18.0 ps slice to top at FF | `scripts/flat_timing.sh` on `top_route_2` |
-| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass | `scripts/scan_shift.sh` on `top_route_2` and `slice_signoff_4` |
-| Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_6` |
-| Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_6` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 185.3 ps; top 393.5 ps after balancing, before routing | `slice_signoff_6`, `top_clock_5` |
-| Slice utilization at the first floorplan | 52% | 52% of the core from synthesis | `slice_place_1` |
-| Slice placed WNS at SS | at least -50 ps | +168.6 ps | `slice_place_1` |
-| Top placed WNS at SS | at least -50 ps | -14.0 ps (ideal clocks) | `top_place_15` |
-| Top global route overflow at a 60 um spine | 0 | 0 at 0.25 on placement; 0 after the tree (27 of 30 extra iterations, 636,164 um) | `top_place_15`, `top_grt_3` |
-| SLVT share | at most 32% per level | slice 0.05%, top 1.6% | `scripts/check_levels.tcl` on `slice_signoff_4`, `top_route_2` |
-| Slice DRC and LVS | clean | clean | `slice_signoff_6` |
-| Changed slice (late victim rule) by ECO | SIGNOFF PASS, outline and pins kept | 29 passed; setup +133.9 ps, hold +4.9 ps at FF, 210 spare gates and 8 spare flops | `slice_eco_2` |
+| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_5` (bench `workload`) |
+| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_5` |
+| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_5` (bench `idle_latency`) |
+| Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_8` |
+| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_5` |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
+| Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
+| Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
+| Top setup slack, SS, func | at least 0 | -173.1 ps, 1,253 of 14,678 endpoints, -58.5 ns in all | `top_signoff_5` |
+| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes | `top_signoff_5` |
+| Top static IR drop | at most 1.5% | 1.15% | `top_signoff_5` |
+| Top slew | at most 320 ps | 25 pins over at SS, worst 418.2 ps | `top_signoff_5` |
+| Top router violations, DRC, LVS | clean | 163 router violations (138 M3 shorts to the supplies at the grid's via stacks); DRC clean in the 125 windows checked; 4 LVS shorts | `top_signoff_5` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 395.5 ps against 386.5 ps before routing; in flat timing 20.2 to 32.7 ps from the slices' registers and 24.9 to 37.4 ps from the slice pins | `top_clock_7`, `scripts/flat_timing.sh` on `top_route_6` |
+| Flat timing across both levels | no negative slack | hold met everywhere; setup -159.4 ps inside the top | `scripts/flat_timing.sh` on `top_route_6` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_6` |
+| Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_8` |
+| Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_8` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 461.0 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_5` |
+| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_5` |
+| Slice DRC and LVS | clean | clean | `slice_signoff_8` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI `mutants_top` at commit 56b0946 |
-| Slice coverage | 90% of lines and branches | 100% and 99.3% | `slice_signoff_5`, CI `coverage_slice` |
-| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_1`, CI `coverage_top` |
-| Channels between slices | at most 10 um | 8.316 um | `scripts/check_levels.tcl` on `top_route_2` |
-
-The slice figures come from commit 8569d77 (`slice_signoff_6`) and the top figures from commit 32d8b93, with
-the top's detailed route and sign-off run described in `runs/pgdir_top_route.rst` and
-`runs/pgdir_top_signoff_1.rst`.
+| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI `mutants_top` |
+| Slice coverage | 90% of lines and branches | 100% and 99.3% | CI `coverage_slice` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_5`, CI `coverage_top` |
 
 ## Test command
 
@@ -99,12 +91,12 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make gds views DESIGN=pgdir_slice` | the slice to GDS and its hand-off views (about 40 minutes on 8 threads) |
-| `make top-gds top-views` | the top around the slice's views: placement, clock tree, routing, GDS and hand-off views |
+| `make gds views DESIGN=pgdir_slice` | the slice to GDS and its hand-off views (7.3 minutes in `runs/make_signoff_1.rst`) |
+| `make top-gds top-views` | the top around the slice's views: placement, clock tree, routing, GDS and hand-off views (93 minutes in `runs/make_signoff_1.rst`) |
 | `make eco eco-views` | the late victim-rule change by ECO on the routed slice, and its hand-off views |
 | `make top-eco` | the top's layout with the changed slice: its GDS and timing views |
 | `make handoff HANDOFF_RUNS="base_slice=RUN ..."` | hand-off folders in `build/handoff` and `handoff/MANIFEST`; `make handoff-views` also renews the text views in `handoff/` |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each level, the scan shift simulation and the project's level scripts (hours, outside CI) |
+| `make signoff` | both levels and both designs from a clean checkout, `signoff run --record` on each, the scan shift simulation, flat timing and the level checks (2 h 37 min in `runs/make_signoff_1.rst`, outside CI) |
 | `make model` | the two Murphi models (about two minutes) |
 
 `scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
@@ -141,37 +133,25 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* The top's detailed route of the current flow comes down to 37 violations after eight
-  iterations (`top_route_3`). Its ninth iteration, the router's first on stubborn tiles,
-  grew past 46 GB and was killed twice, so the route is bounded before it, and the repair
-  stage's own route is meant to clear the rest. That stage stopped in its setup repair
-  (RSZ-0074: the resizer's rebuffering builds trees from the incremental global route, whose
-  guides miss a pin of a net) before it routed anything (`top_repair_3`).
-* The global route reads the top's timing much worse than the tree stage does (setup
-  -222.7 ps, hold -53.6 ps against -6.6 and +10.0 ps), because it routes the clock leaves
-  as signals on M2 and M3 while the tree is estimated on M5. The extracted route confirms it
-  (setup -274.0 ps at 1,324 endpoints, hold -46.2 ps). The leaves' layer is not fixed at its
-  cause, in the clock stage.
-* The top's static drop is 14.2%. The 1.6 um M8 and M9 straps, fed at one point per bump,
-  are the likely cause; wider straps and pads were not tried.
-* The top's port registers are clocked about 500 ps after the port, and with 5% derates on
-  each side every input path loses about 50 ps, which took 8,900 hold buffers and leaves
-  the ingress inputs short of setup.
-* Shift-mode hold misses of 292 ps on the ring stop's crossings: the flow repairs hold with
-  the func constraints only, where the two clocks are unrelated.
-* The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, and rtl also
-  sees 8 Gray pointer registers of the ring stop's FIFOs, which are not yet diagnosed.
-* CI takes about 25 minutes, over its aim of 20, since coverage runs at both levels.
-* The top synthesizes to 39,197 cells against the estimate of 16,000. The per-entry snoop
-  fields (about 9,000 cells) and the exact waiting keys of the replay queue are the largest
-  parts.
-* The slice synthesizes to 8,798 cells against the estimate of 24,000 at the largest
-  accepted way count, so the slice outline (110.5 by 100.4 um) is smaller than the plan's
-  first estimate and the top's die follows it.
+* Top setup, -173.1 ps at SS. The worst paths are input paths on which the route stage's
+  last repair round stacked hold buffers after that round's trim (four on `req1_data[51]`),
+  then paths from `u_ingress0.main_data` into the replay queue's waiting keys and clock gate
+  enables, whose 42-load nets read far slower once routed than at global route. The repair
+  rounds at global route read -42.9 ps at the start of their last round.
+* An ECO on the routed top, even one that only swaps 32 hold buffers and routes 56 nets
+  again, leaves the router with over a million violations in its first iteration
+  (`top_repair_8`), so the last misses are not repaired after routing.
+* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB, and
+  leaves router violations and LVS shorts; a second bounded run on a routed top took 22
+  violations to 16 (`top_route_5b`) and is not part of the flow.
+* The top's registers are clocked at 395.5 ps at SS against the aim of 350 ps, and two
+  slices' boundaries read over 30 ps in flat timing.
+* The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, which the
+  sign-off command's inserted-scan description cannot name on a hardened block's pins; rtl
+  also leaves two registers' next states undecided.
 * The Murphi pipeline model is smaller than the design: it does not reach two slices, a
   slice out of credits, a full table while a set is free or more than one snoop per
-  transaction. It also hands out match ports with one shared turn, where the RTL keeps a
-  turn per port.
-* Mutant survivors that no test at the ports reaches: the first-credit gate of one slice
-  (the four slices clear together), the wrong-channel recovery of the completion (the
-  slices answer in order), and the saturation of the ECC counters (65,535 events).
+  transaction.
+* Mutant survivors of the top's draw that no test at the ports reaches: the first-credit gate
+  of one slice, the wrong-channel recovery of the completion and the saturation of the ECC
+  counters (described in `runs/mutant_tests.rst`).
