@@ -46,8 +46,8 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build of commit c95c8f4; the top's flow files are unchanged from c95c8f4 to the commit that
-states these figures.
+build of commit c95c8f4; the scripts of the top's stages from synthesis to the final database
+and its views are unchanged since c95c8f4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
