@@ -45,6 +45,29 @@ lef = "$slice_views/pgdir_slice.lef"
 gds = "build/pgdir_slice/6_final.gds"
 lib = { slow = "$slice_views/pgdir_slice_slow.lib", typical = "$slice_views/pgdir_slice_typical.lib", fast = "$slice_views/pgdir_slice_fast.lib" }
 
+# the top's committed text views, written by make top-views and copied into handoff/ by make
+# handoff-views, equal the ones just built
+[[rebuilt]]
+committed = "handoff/base/pgdir_top/pgdir_top.lef"
+built = "build/pgdir_top/views/pgdir_top.lef"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_top/pgdir_top_*.lib"
+built = "build/pgdir_top/views/pgdir_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_top/pgdir_top.sdc"
+built = "build/pgdir_top/views/pgdir_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/base/pgdir_top/pgdir_top_*.latency"
+built = "build/pgdir_top/views/pgdir_top_*.latency"
+
+# the top's port budgets, written by make budgets from the views' SDCs
+[[rebuilt]]
+committed = "handoff/base/pgdir_top/pgdir_top.budget"
+built = "build/budgets/base/pgdir_top/pgdir_top.budget"
+
 # scan flops are swapped and the top's chains stitched through the slices after global placement
 [[inserted]]
 hold = { scan_en = 0 }

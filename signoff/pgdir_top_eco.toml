@@ -55,6 +55,29 @@ lef = "$slice_views/pgdir_slice.lef"
 gds = "build/eco/6_final.gds"
 lib = { slow = "$slice_views/pgdir_slice_slow.lib", typical = "$slice_views/pgdir_slice_typical.lib", fast = "$slice_views/pgdir_slice_fast.lib" }
 
+# the top's committed text views, written by make top-eco and copied into handoff/ by make
+# handoff-views, equal the ones just built
+[[rebuilt]]
+committed = "handoff/eco/pgdir_top/pgdir_top.lef"
+built = "build/pgdir_top_eco/views/pgdir_top.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_top/pgdir_top_*.lib"
+built = "build/pgdir_top_eco/views/pgdir_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_top/pgdir_top.sdc"
+built = "build/pgdir_top_eco/views/pgdir_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco/pgdir_top/pgdir_top_*.latency"
+built = "build/pgdir_top_eco/views/pgdir_top_*.latency"
+
+# the top's port budgets, written by make budgets-eco from the views' SDCs
+[[rebuilt]]
+committed = "handoff/eco/pgdir_top/pgdir_top.budget"
+built = "build/budgets/eco/pgdir_top/pgdir_top.budget"
+
 # scan flops are swapped and the top's chains stitched through the slices after global placement
 [[inserted]]
 hold = { scan_en = 0 }
