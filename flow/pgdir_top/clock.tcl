@@ -315,11 +315,16 @@ proc top_slice_pin_arrival {pins} {
 set file [open $slice_views/pgdir_slice_slow.latency]
 set slice_latency [string trim [read $file]]
 close $file
+# The routed top reads its slice-path registers later against the slices than this stage's
+# placement estimate does: balanced here to +9.0 ps, they read +20.2 to +32.7 ps in the flat
+# timing of the routed top at SS (run top_route_6, limit 30). The balance therefore aims at
+# 15 ps ahead of the slices' registers.
+set clock_balance_offset 15
 set count 0
 for {set round 0} {$round < 30} {incr round} {
   set mean [mean_clock_arrival clk slow]
-  set target [expr {[top_slice_pin_arrival $slice_clock_pins] + $slice_latency}]
-  puts [format "clock: round %d, register mean %.1f ps, slice registers %.1f ps" $round $mean $target]
+  set target [expr {[top_slice_pin_arrival $slice_clock_pins] + $slice_latency - $clock_balance_offset}]
+  puts [format "clock: round %d, register mean %.1f ps, slice registers less the offset %.1f ps" $round $mean $target]
   if {abs($mean - $target) <= $clock_balance_tolerance} break
   if {$mean < $target} {
     set loads $register_roots

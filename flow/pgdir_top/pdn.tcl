@@ -38,8 +38,12 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$strap_pit
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the M2 rails to the M7 straps end in V6 arrays: at pdngen's default 66 nm cut
 # pitch their cuts stand 34 nm apart, where the kit's rules want 45 (47,309 V6.S.1-2-3 markers
-# in run top_signoff_2), so they take the 78 nm pitch of the other V6 arrays
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# in run top_signoff_2), so they take the 78 nm pitch of the other V6 arrays. Each stack is at
+# most three cuts wide: at the full 0.544 um strap width its M3 to M5 pads were 0.5 um long and
+# closed 14 M3 tracks across each rail under a strap, and the router left 138 M3 shorts to VDD
+# and VSS at such stacks (run top_route_6). Three cuts close five tracks. The lower stacks carried
+# 0.18 mV of VDD's and 0.40 mV of VSS's worst drop with seven cuts.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the upper cuts as the kit's rules need, since pdngen's default arrays are too dense there

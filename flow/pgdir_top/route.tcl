@@ -81,7 +81,10 @@ global_route -end_incremental
 source flow/pgdir_top/hold_trim.tcl
 source flow/pgdir_top/slice_hold.tcl
 set slice_capture_pins [top_slice_capture_margin 20]
-set route_setup_margin 20
+# The extracted top reads setup 30 to 55 ps worse than its global route on the same paths
+# (u_replay.slot_key[623]: -27.9 ps on the global route of run top_grt_8, -81.3 extracted in
+# top_route_6), so the rounds repair to a 50 ps margin
+set route_setup_margin 50
 set route_hold_margin 10
 set route_rounds 4
 set route_spef $build/5_1_grt_estimate.spef
@@ -121,6 +124,29 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
   file delete {*}$route_spefs
 }
+
+# Settle round. The last round's buffers and hold buffers were judged on placement estimates, and
+# the global route of the result read 80 ps worse than that round's start (-42.9 to -122.7 ps,
+# run top_grt_8: four hold buffers on req1_data[51] with 155 and 185 ps slews). This round reads
+# the last round's own global route, repairs slew and capacitance again, trims the hold buffers,
+# and repairs setup by sizing and pin swaps alone: those keep every net and its route, so the
+# fixed global-route parasitics still hold for the result. Hold repair comes last.
+estimate_parasitics -global_routing -spef_file $route_spef
+set route_spefs [lsort [glob -nocomplain [file rootname $route_spef]*]]
+global_route -start_incremental
+route_read_estimate $route_spef
+puts "route: settle round starts at setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on the global route"
+repair_design -slew_margin 30 -cap_margin 20
+route_read_estimate $route_spef
+trim_hold_buffers $route_hold_margin
+route_read_estimate $route_spef
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
+file delete {*}$route_spefs
+
 # The slice capture registers' extra margin was for the repair only
 set_clock_uncertainty -hold 8 $slice_capture_pins
 check_placement -verbose
