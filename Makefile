@@ -221,21 +221,21 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	@echo "make: detailed route of pgdir_top"
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
-# ECO on the extracted routed database: hold buffers on setup-violating paths swapped for faster
-# ones, and their nets routed again. Not in the chain to the final database: on this top the
-# router's first iteration after the ECO read over a million violations (run top_repair_8), and
-# the wider repairs before it crashed the router.
+# ECO on the routed database: cells on setup-violating paths swapped for faster twins of one
+# layout, timed on the routed top's extracted wires; nothing is routed again
 $(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/repair_route.tcl flow/pgdir_top/hold_trim.tcl \
-	  $(SLICE_TIMING)
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/extract.tcl flow/pgdir_top/repair_route.tcl \
+	  flow/pgdir_top/apply_swaps.tcl $(SLICE_TIMING)
 
 $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
-	@echo "make: timing repair of the routed pgdir_top"
-	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
+	@echo "make: threshold-voltage ECO on the routed pgdir_top"
+	$(TOP_OPENROAD) flow/pgdir_top/extract.tcl > $(TOP)/5_3_extract.log 2>&1 || (tail -20 $(TOP)/5_3_extract.log; exit 1)
+	$(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
+	$(TOP_OPENROAD) flow/pgdir_top/apply_swaps.tcl > $(TOP)/5_3_apply.log 2>&1 || (tail -20 $(TOP)/5_3_apply.log; exit 1)
 
 # Final database, DEF, netlist and extracted parasitics
-$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
+$(TOP)/final.sha256: $(TOP)/5_3_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_repair.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"

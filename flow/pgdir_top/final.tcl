@@ -3,11 +3,9 @@
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) final
 set ::clock_tree_built 1
-# The final database is the detailed route's. The repair stage on the routed database
-# (flow/pgdir_top/repair_route.tcl, make top-repair) does not complete on this top: its
-# incremental detailed route reports pins not visited on thousands of nets and crashes
-# (runs top_repair_6 and top_repair_7), so it is left out of the chain.
-top_load 5_route
+# The final database is the routed top after its threshold-voltage ECO
+# (flow/pgdir_top/repair_route.tcl), which changed no wire
+top_load 5_3_repair
 
 # List the cells that have no logic
 set physical {}
