@@ -110,3 +110,10 @@ top_signoff_4,6_final,-173.1,-58500,4.5,,163,6540.3,whole signoff run of top_rou
 top_eco_signoff_2,6_final,-173.1,-58500,4.5,,163,,whole run of pgdir_top-eco on top_route_6 with the slice of slice_eco_3: 23 passed; frozen refused a copy of the base database as well ('frozen.start is the final layout itself')
 top_signoff_5,6_final,-173.1,-58500,4.5,,163,6540.3,whole signoff run of top_route_6 with the pending list brought up to date: SIGNOFF OPEN pgdir_top 23 passed; open equiv rtl routing lvs slack electrical; recorded
 top_eco_signoff_3,6_final,-173.1,-58500,4.5,,163,,whole run of pgdir_top-eco on top_route_6 with the slice of slice_eco_3, no frozen section: SIGNOFF OPEN pgdir_top-eco 23 passed; same open items; recorded
+top_repair_9,6_final,-50.4,-6246.7,2.5,,,,threshold-voltage ECO (flow/pgdir_top/repair_route.tcl of this pass) on the routed top of top_route_6: 1270 cells swapped to faster twins of one layout on its extracted wires and applied without the timer; no cell moved and no wire changed; sign-off timing checks of the result read setup -50.4 ps (495 of 14678 endpoints; -6.6 ns) and hold +4.5 ps in both modes; slew 25 pins as before
+top_grt_9,5_1_grt,-71.4,-8124.5,1.2,0,,6644.6,global route of top_clock_7 with the route stage of commit c70a1eb (50 ps setup margin and a settle round): rounds start at -125.2 -69.2 -76.2 ps and end at the third; the settle round took -76.2 to -71.4 ps; 47864 cells; a probe of the route stage; not routed further
+top_place_17,3_place,-14.0,-14.3,-9.9,,,5947.0,floorplan and placement of commit c70a1eb (grid stacks at most three cuts wide): placement figures as top_place_16
+top_clock_8,4_cts,-0.4,-0.5,9.7,,,6436.9,clock stage of top_place_17 with the balance aimed 15 ps ahead of the slices' registers: one delay buffer; registers 371.1 ps against 386.5 ps at SS; shift session 143 hold buffers and hold +5.1 ps
+top_grt_10,5_1_grt,-105.8,-22474.2,-1.8,0,,6588.9,global route of top_clock_8: rounds start at -149.7 and -191.5 ps and end at the second; the settle round took -191.5 to -105.8 ps; worst paths req1_data[42] into u_ingress1.main_data[42] and cpl0_ready into completion channel 0's skid words; 47417 cells
+top_route_7,5_route,,,,,16,,detailed route of top_grt_10 bounded at iterations 0 to 7 (29636 8893 7973 476 47 17 16 16 violations); 31 minutes at 12 threads; peak 21.5 GB; 15 of the 16 are M3 shapes against VDD or VSS on the stacks' rows
+top_route_7b,5_route,,,,,16,,detailed route of the top_route_7 database again with its wires kept (8 threads): its first iteration ended at the same 16 violations and the run was stopped

@@ -1,1 +1,1 @@
-275.7
+254.9

@@ -1,1 +1,1 @@
-405.9
+374.6

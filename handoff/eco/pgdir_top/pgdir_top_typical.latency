@@ -1,1 +1,1 @@
-323.1
+298.6
