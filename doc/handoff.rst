@@ -265,7 +265,7 @@ Flat timing per instance
 ``scripts/flat_timing.sh`` times both levels flat, with the top's netlist and SPEF and each
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
-to slice, slice to top, or inside the top. The top routed by run ``top_route_6`` was timed
+to slice, slice to top, or inside the top. The top routed by run ``top_route_7`` was timed
 with the base slice (``slice_signoff_8``) and with the changed slice (``slice_eco_3``).
 
 .. list-table:: Base design, worst slack per instance (ps)
@@ -278,35 +278,35 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +131.4 (top to slice)
+     - +167.1 (top to slice)
      - +7.3 (inside)
-     - +39.3 (inside)
+     - +39.2 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_ne``
-     - +111.4 (top to slice)
+     - +147.5 (top to slice)
      - +7.3 (inside)
-     - +39.6 (inside)
+     - +39.5 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_sw``
-     - +120.5 (top to slice)
+     - +155.4 (top to slice)
      - +7.3 (inside)
      - +39.2 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_se``
-     - +120.5 (top to slice)
+     - +126.9 (slice to top)
      - +7.3 (inside)
-     - +39.5 (inside)
+     - +39.4 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - top
-     - -159.4 (inside the top)
-     - +4.5
-     - +22.6
-     - +15.9
-     - +4.5
+     - -95.0
+     - +5.8
+     - +27.0
+     - +27.0
+     - +6.5
 
 .. list-table:: Changed design, worst slack per instance (ps)
    :header-rows: 1
@@ -318,47 +318,45 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +134.6 (top to slice)
+     - +142.9 (inside)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_ne``
-     - +114.5 (top to slice)
+     - +142.9 (inside)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_sw``
-     - +123.7 (top to slice)
+     - +142.9 (inside)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_se``
-     - +123.6 (top to slice)
+     - +129.8 (slice to top)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
-     - +15.5 (inside)
+     - +14.8 (slice to top)
    * - top
-     - -162.4 (inside the top)
-     - +4.5
-     - +22.6
-     - +15.9
-     - +4.5
+     - -94.5
+     - +5.8
+     - +27.0
+     - +27.0
+     - +6.5
 
 Hold is met at every instance in both designs, modes and corners. Setup fails inside the top
-only, on ``req1_data[51]`` into ``u_ingress1.main_data[51]``, an input path on which the
-route stage's last repair round stacked four hold buffers. Every slice instance meets setup
-by more than 110 ps.
+only, on ``req1_data[42]`` into ``u_ingress1.main_data[42]``, an input path. Every slice
+instance meets setup by more than 125 ps.
 
 The script also measures the clock at the boundary: the mean arrival at the top's registers
 on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
-In the base design ``u_slice_nw`` reads 30.2 and 34.9 ps and ``u_slice_sw`` 32.7 and 37.4 ps,
-over the limit; ``u_slice_ne`` (24.6 and 29.2 ps) and ``u_slice_se`` (20.2 and 24.9 ps) are
-within it. The changed design reads 30.1 and 33.2 ps at ``u_slice_nw`` and 32.6 and 35.7 ps at
-``u_slice_sw``.
+In the base design the four slices read -10.2 to +6.3 ps against their registers and -5.6 to
++11.0 ps against their pins at SS, and -11.4 to +3.1 ps and -10.1 to +4.4 ps at FF; the changed
+design reads -10.4 to +6.3 ps and -7.3 to +9.4 ps at SS. All are within the limit.
 
 The ECO and its spares
 ----------------------
@@ -461,36 +459,38 @@ databases with their extracted parasitics and the derates of the constraints:
      - +258.9
      - +131.4
      - +24.3
-   * - top, ``top_route_6``
-     - +512.4
-     - -68.6 (``u_replay.u_bank0`` write enable)
-     - +152.8
-     - +18.0
+   * - top, ``top_route_7``
+     - +471.7
+     - -67.5 (``u_replay.u_bank1`` write data)
+     - +148.2
+     - +12.3
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
-workload at TT come from the macros, the slices' models included (run ``top_signoff_5``).
+workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
+the top of ``top_route_7`` reads 184.4 mW in all (run ``top_signoff_6``).
 
 Open items
 ----------
 
 The top is not signed off, in either design. Its open items, each with its figure, are the
-rows of ``signoff/pending`` (runs ``top_signoff_5`` and ``top_eco_signoff_3``):
+rows of ``signoff/pending`` (runs ``top_signoff_7`` and ``top_eco_signoff_5``):
 
-* Setup -173.1 ps at SS in func, 1,253 of 14,678 endpoints: input paths on which the route
-  stage's last repair round stacked hold buffers, then paths from ``u_ingress0.main_data``
-  into the replay queue. Hold is met in both modes at every corner.
-* 163 router violations, 138 of them M3 shorts to VDD or VSS at the grid's M2-to-M7 via
-  stacks, and 4 LVS shorts. The GDS and netlist of the top are therefore not yet fit for
+* Setup -94.3 ps at SS in func, 1,348 of 14,678 endpoints, after the threshold-voltage ECO
+  on the routed top: paths from ``u_ingress0.main_data`` into the replay queue's waiting
+  keys, whose capture registers the top's tree clocks about 100 ps before the launch
+  registers. Hold is met in both modes at every corner.
+* 16 router violations, 14 of them M3 shapes against VDD or VSS on the rail rows of the
+  grid's M2-to-M7 stacks, 2 LVS shorts through those rows, and 2 DRC markers of an M5 jog
+  at the router's one M5 short. The GDS and netlist of the top are therefore not yet fit for
   tape-out.
-* Slew over 320 ps at 25 pins at SS, worst 418.2 ps.
+* Slew over 320 ps at 13 pins at SS, worst 344.0 ps.
 * The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
   stitched through; the sign-off command cannot describe inserted scan on a hardened
-  block's pins (a ``tool:`` row). The scan shift simulation stands in for them.
-* Flat timing: setup inside the top as above, and the top's registers 30.2 and 32.7 ps from
-  the registers of ``u_slice_nw`` and ``u_slice_sw`` against 30 ps.
+  block's pins (``tool:`` rows). The scan shift simulation stands in for them.
+* Flat timing: setup inside the top, -95.0 ps base and -94.5 ps changed.
 
 The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
-those of this open layout. The top's sign-off configurations do not yet name them under
+those of this open layout, and the top's sign-off configurations name them under
 ``[[rebuilt]]``.
 
 The slice is signed off in both designs (``slice_signoff_8``, ``slice_eco_3``) and has no open

@@ -642,7 +642,10 @@ spacing runs east along the spine and taps the clock pin of each slice through a
 signal width. Because the pin
 sits at the same place on all four slices, the taps of a north and south pair coincide.
 The top's registers are balanced to the slices' insertion delay, so the registers on the
-two sides of the boundary are clocked within 30 ps of each other. SRAM clock pins hang
+two sides of the boundary are clocked within 30 ps of each other. The balance aims 15 ps
+ahead of the slices' registers on placement estimates, since the routed top reads its own
+side later than those estimates do (-10.2 to +6.3 ps at SS in flat timing of run
+``top_route_7``, against +20.2 to +32.7 ps for a balance to +9 ps in ``top_route_6``). SRAM clock pins hang
 on the register tree. ``ring_clk`` has a small tree in the ring stop at the west end.
 
 Inside the slice, ``clk`` reaches each gated register through a root buffer near the spine
@@ -833,7 +836,10 @@ the die, with a VDD strap of M8 and of M9 on its centre lines.
    * - M1, M2 rails
      - 0.018 um
      - 0.54 um
-     - Follow the cell rows. They join M7 by a via stack at every crossing.
+     - Follow the cell rows. They join M7 by a via stack at every crossing, at most three
+       cuts wide, so that the stack's M3 to M5 pads close five M3 tracks across the rail
+       and not fourteen. The narrower stacks raised the worst drop to 10.4 mV (1.49%, run
+       ``top_signoff_6``); the figures below are from the seven-cut stacks.
    * - M7 straps
      - 0.544 um
      - 5.4 um

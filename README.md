@@ -8,7 +8,7 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_6`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_7`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
@@ -24,17 +24,18 @@ Not signed off as a whole. Both slice designs sign off, and the top does not.
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
   the ECO is described in `runs/slice_eco.rst`).
-* Top: the whole run of the build of commit c95c8f4 (run `top_signoff_5`, recorded) ends
-  `SIGNOFF OPEN pgdir_top: 23 passed`, open in setup, slew, router violations, LVS shorts
-  and the two netlist comparisons; each miss stands in `signoff/pending` with its figure.
-  Hold is met in both modes at every corner, and the static drop, the clock checks and DRC
-  pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_3`) ends `SIGNOFF OPEN
-  pgdir_top-eco: 23 passed` with the same open items. The record of the fifth route pass
-  (`runs/pgdir_top_route_5.rst`) gives the changes and their figures.
+* Top: the whole run of the build made with the flow of commit 4a85247 (runs `top_route_7`
+  and `top_signoff_7`, recorded) ends
+  `SIGNOFF OPEN pgdir_top: 23 passed`, open in setup, slew, router violations, DRC and LVS at
+  the router's shorts, and the two netlist comparisons; each miss stands in `signoff/pending`
+  with its figure. Hold is met in both modes at every corner, and the static drop and the
+  clock checks pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_5`) ends
+  `SIGNOFF OPEN pgdir_top-eco: 23 passed` with the same open items. The record of the
+  seventh route pass (`runs/pgdir_top_route_7.rst`) gives the changes and their figures.
 * Flat timing of both levels (`scripts/flat_timing.sh`) meets hold at SS and FF in both
-  modes for every instance of both designs, and fails setup inside the top only (-159.4 ps
-  base, -162.4 ps changed) and the 30 ps boundary clock at two of the four slices. The scan
-  shift simulation passes on the final netlists of both designs (48 segments each).
+  modes for every instance of both designs, keeps the boundary clock within 30 ps at all
+  four slices, and fails setup inside the top only (-95.0 ps base, -94.5 ps changed). The
+  scan shift simulation passes on the final netlists of both designs (48 segments each).
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -46,36 +47,36 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build of commit c95c8f4; the scripts of the top's stages from synthesis to the final database
-and its views are unchanged since c95c8f4.
+build made by `make top-gds top-views` with the flow of commit 4a85247 in a second checkout
+(run `top_route_7`); the top's flow files have not changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_5` (bench `workload`) |
-| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_5` |
-| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_5` (bench `idle_latency`) |
+| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_7` (bench `workload`) |
+| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_7` |
+| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_7` (bench `idle_latency`) |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_8` |
-| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_5` |
+| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_7` |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
 | Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
 | Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
-| Top setup slack, SS, func | at least 0 | -173.1 ps, 1,253 of 14,678 endpoints, -58.5 ns in all | `top_signoff_5` |
-| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes | `top_signoff_5` |
-| Top static IR drop | at most 1.5% | 1.15% | `top_signoff_5` |
-| Top slew | at most 320 ps | 25 pins over at SS, worst 418.2 ps | `top_signoff_5` |
-| Top router violations, DRC, LVS | clean | 163 router violations (138 M3 shorts to the supplies at the grid's via stacks); DRC clean in the 125 windows checked; 4 LVS shorts | `top_signoff_5` |
-| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 395.5 ps against 386.5 ps before routing; in flat timing 20.2 to 32.7 ps from the slices' registers and 24.9 to 37.4 ps from the slice pins | `top_clock_7`, `scripts/flat_timing.sh` on `top_route_6` |
-| Flat timing across both levels | no negative slack | hold met everywhere; setup -159.4 ps inside the top | `scripts/flat_timing.sh` on `top_route_6` |
-| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_6` |
+| Top setup slack, SS, func | at least 0 | -94.3 ps, 1,348 of 14,678 endpoints, -53.3 ns in all (-140.5 ps before the routed top's threshold-voltage ECO) | `top_signoff_7` |
+| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes | `top_signoff_7` |
+| Top static IR drop | at most 1.5% | 1.49% | `top_signoff_7` |
+| Top slew | at most 320 ps | 13 pins over at SS, worst 344.0 ps; TT and FF pass | `top_signoff_7` |
+| Top router violations, DRC, LVS | clean | 16 router violations (14 at the grid stacks' rail rows); DRC 2 markers at the router's M5 short, clean otherwise in the 125 windows checked; 2 LVS shorts | `top_signoff_7` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 371.1 ps against 386.5 ps before routing (aimed 15 ps ahead); in flat timing -10.2 to +6.3 ps from the slices' registers and -5.6 to +11.0 ps from the slice pins | `top_clock_8`, `scripts/flat_timing.sh` on `top_route_7` |
+| Flat timing across both levels | no negative slack | hold met everywhere; setup -95.0 ps inside the top | `scripts/flat_timing.sh` on `top_route_7` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_7` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_8` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_8` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 461.0 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_5` |
-| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_5` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 409.4 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_7` |
+| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_7` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_8` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
 | Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI `mutants_top` |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | CI `coverage_slice` |
-| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_5`, CI `coverage_top` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_7`, CI `coverage_top` |
 
 ## Test command
 
@@ -133,19 +134,25 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* Top setup, -173.1 ps at SS. The worst paths are input paths on which the route stage's
-  last repair round stacked hold buffers after that round's trim (four on `req1_data[51]`),
-  then paths from `u_ingress0.main_data` into the replay queue's waiting keys and clock gate
-  enables, whose 42-load nets read far slower once routed than at global route. The repair
-  rounds at global route read -42.9 ps at the start of their last round.
-* An ECO on the routed top, even one that only swaps 32 hold buffers and routes 56 nets
-  again, leaves the router with over a million violations in its first iteration
-  (`top_repair_8`), so the last misses are not repaired after routing.
-* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB, and
-  leaves router violations and LVS shorts; a second bounded run on a routed top took 22
-  violations to 16 (`top_route_5b`) and is not part of the flow.
-* The top's registers are clocked at 395.5 ps at SS against the aim of 350 ps, and two
-  slices' boundaries read over 30 ps in flat timing.
+* Top setup, -94.3 ps at SS after the threshold-voltage ECO on the routed top. The worst
+  paths run from `u_ingress0.main_data` into the replay queue's waiting keys, whose capture
+  registers the top's tree clocks about 100 ps before the launch registers (358.3 against
+  458.6 ps at SS in the flow's final report of `top_route_7`), and one placement buffer drives 18 loads with 99.8 ps of wire delay to one
+  of them. The repair rounds at global route do not converge: a round's buffers, judged on
+  placement estimates, read worse on the next global route (-149.7 to -191.5 ps in
+  `top_grt_10`), and the extracted top reads a few percent slower again.
+* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB. It
+  leaves 16 violations, 14 of them M3 shapes against the supplies on the rail rows of the
+  grid's M2-to-M7 stacks, which give 2 LVS shorts and, at one M5 short, 2 DRC markers. A
+  second bounded route with the wires kept did not reduce them (`top_route_7b`).
+* Changes on the routed top that size or add cells need the router again, which crashed or
+  started over with a million violations in earlier passes; the ECO stage therefore only
+  swaps cells for twins of one layout. The 13 slew misses at SS need stronger drivers of
+  another size.
+* The narrower grid stacks raised the top's static drop from 1.15% to 1.49% of the 1.5%
+  limit.
+* The top's registers are clocked at 409 ps at SS by the sign-off's measure, against the aim
+  of 350 ps.
 * The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, which the
   sign-off command's inserted-scan description cannot name on a hardened block's pins; rtl
   also leaves two registers' next states undecided.
