@@ -16,7 +16,8 @@ at one short (x 14.8 um, y 105.03 um) showed the M2-to-M7 stack there: one row o
 the 78 nm pitch, with M3, M4 and M5 pads 0.50 um long across the 0.544 um strap. A pad that long
 closes 14 M3 tracks where signals cross the rail. The stack before the pitch change was as long
 (0.52 um, 15 V2 cuts at 36 nm), so the pitch change alone does not explain the rise from 22 to
-163 violations; the route of ``top_route_6`` also carried more hold buffers at the west edge.
+163 violations; ``top_route_6`` also differed from ``top_route_5`` in the trunk rule, the slew
+margins and the extra hold margins of its repair, which were not separated.
 
 ``add_pdn_connect -max_columns 3`` now bounds each stack at three cuts: its pads are 0.196 um
 long and close five tracks. The power grid record gave the lower stacks 0.18 mV of VDD's and
@@ -24,9 +25,9 @@ long and close five tracks. The power grid record gave the lower stacks 0.18 mV 
 
 The detailed route of the rebuilt top (``top_route_7``) ran its eight bounded iterations at
 29,636, 8,893, 7,973, 476, 47, 17, 16 and 16 violations (``top_route_6``: 37,781 at the first
-and 170 at the last), in 31 minutes at 12 threads and 21.5 GB. Of the 16 left, 15 are M3 shapes
+and 170 at the last), in 31 minutes at 12 threads and 21.5 GB. Of the 16 left, 14 are M3 shapes
 against VDD or VSS at the stacks' rows, six of them within 0.3 um of x 12.1 um near the west
-pins. A second detailed route of that database with its wires kept (``top_route_7b``) ended its
+pins; one is an M5 short to VDD and one an M2 short between two signal nets. A second detailed route of that database with its wires kept (``top_route_7b``) ended its
 first iteration at the same 16 and was stopped.
 
 Clock balance against the slices
@@ -55,7 +56,8 @@ On the clock stage of ``top_route_6`` (``top_grt_9``) the rounds started at -125
 result to -105.8 ps (TNS -22.5 ns). The worst paths there are input paths: ``req1_data[42]``
 into ``u_ingress1.main_data[42]`` and ``cpl0_ready`` into the skid words of completion channel
 0. The larger margin did not make the rounds converge; the rounds' buffers, judged on placement
-estimates, are the weak step.
+estimates, appear to be the weak step, since each round reads worse on its own global route
+than the resizer's estimate.
 
 Threshold-voltage ECO on the routed top
 ---------------------------------------
@@ -82,7 +84,7 @@ On ``top_route_6`` the stage swapped 1,270 cells and took setup from -158.9 to -
 flow's extracted timing, with hold at +2.5 ps; the sign-off's timing checks of that database
 (``top_repair_9``) read setup -50.4 ps (495 of 14,678 endpoints, -6.6 ns in all) and hold
 +4.5 ps, met in both modes at every corner. Slew stayed at 25 pins over 320 ps: every one is the
-load of a BUFx2_ASAP7_75t_L from placement that drives one load over a long wire, and the stage
+load of a BUFx2_ASAP7_75t_L from placement that drives one to five loads over a long wire, and the stage
 now gives each such driver its SL twin, which left 14 pins over in a trial. Where hold fails,
 the stage first swaps back the cells that it changed on the worst hold path, and otherwise
 slows the cell on that path with the most setup slack (at least 30 ps) by one threshold; on the

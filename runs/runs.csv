@@ -115,7 +115,7 @@ top_grt_9,5_1_grt,-71.4,-8124.5,1.2,0,,6644.6,global route of top_clock_7 with t
 top_place_17,3_place,-14.0,-14.3,-9.9,,,5947.0,floorplan and placement of commit c70a1eb (grid stacks at most three cuts wide): placement figures as top_place_16
 top_clock_8,4_cts,-0.4,-0.5,9.7,,,6436.9,clock stage of top_place_17 with the balance aimed 15 ps ahead of the slices' registers: one delay buffer; registers 371.1 ps against 386.5 ps at SS; shift session 143 hold buffers and hold +5.1 ps
 top_grt_10,5_1_grt,-105.8,-22474.2,-1.8,0,,6588.9,global route of top_clock_8: rounds start at -149.7 and -191.5 ps and end at the second; the settle round took -191.5 to -105.8 ps; worst paths req1_data[42] into u_ingress1.main_data[42] and cpl0_ready into completion channel 0's skid words; 47417 cells
-top_route_7,5_route,,,,,16,,detailed route of top_grt_10 bounded at iterations 0 to 7 (29636 8893 7973 476 47 17 16 16 violations); 31 minutes at 12 threads; peak 21.5 GB; 15 of the 16 are M3 shapes against VDD or VSS on the stacks' rows
+top_route_7,5_route,,,,,16,,detailed route of top_grt_10 bounded at iterations 0 to 7 (29636 8893 7973 476 47 17 16 16 violations); 31 minutes at 12 threads; peak 21.5 GB; 14 of the 16 are M3 shapes against VDD or VSS on the stacks' rows; one an M5 short to VDD; one an M2 short between signal nets
 top_route_7b,5_route,,,,,16,,detailed route of the top_route_7 database again with its wires kept (8 threads): its first iteration ended at the same 16 violations and the run was stopped
 top_repair_10,5_3_repaired,-94.3,-50523.6,2.1,,,,threshold-voltage ECO on the extracted top_route_7 (commit 4a85247): setup -140.5 ps (1367 endpoints; -82.2 ns) and hold -1.1 ps before; 497 resizer swaps (7 given their own twin); 6 slew drivers to SL (18 to 13 pins over 320 ps); 1 cell slowed for hold; 504 swaps applied with no cell moved and 3292241 wire entries as routed
 top_signoff_6,6_final,-94.3,-53320,5.8,,16,6534.9,whole signoff run of the top of top_route_7 with its ECO (recorded): SIGNOFF FAIL pgdir_top 23 passed; drc failed on 2 M5.AUX.3 markers at the router's M5 short (not yet on the pending list); open equiv rtl routing lvs slack electrical; drop 1.49%; slew 13 pins at SS (worst 344.0 ps); 2 LVS shorts; register latency 409.4 ps

@@ -80,7 +80,7 @@ puts "eco: $retwinned cells swapped to another layout were given their own faste
 eco_figures "with twins only"
 
 # Slew: the extracted top of top_route_6 read 25 load pins over the 320 ps limit at SS, each on a
-# net of one or two loads that a BUFx2_ASAP7_75t_L from placement drives over a long wire. Each
+# net of one to five loads that a BUFx2_ASAP7_75t_L from placement drives over a long wire. Each
 # such driver takes its SL twin, whose stronger drive sharpens the edge.
 set eco_slew_limit 320
 proc eco_slew_pins {} {

@@ -48,7 +48,7 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
 build made by `make top-gds top-views` with the flow of commit 4a85247 in a second checkout
-(run `top_route_7`); the top's flow files have not changed since.
+(run `top_route_7`); since then the top's flow files have changed in one comment only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
