@@ -312,6 +312,93 @@ proc top_slice_pin_arrival {pins} {
   }
   return [expr {$sum / [llength $pins] * 1e12}]
 }
+# Balance the tree's roots against each other. The tree builder builds the clock gates' tree
+# apart from the registers' tree, and on the routed top of top_route_7 the replay queue's gated
+# registers were clocked 100 ps before the ingress registers that feed them at SS (358.3 against
+# 458.6 ps), on the worst setup paths. A delay buffer goes ahead of each root whose registers
+# are early, one round at a time, until every root's registers are within the tolerance of the
+# latest root's as first measured.
+proc top_root_registers {pin_name} {
+  set block [ord::get_db_block]
+  set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  set registers {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      set name [[$load_inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $name]} {
+        foreach out [$load_inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[[$load_inst getMaster] isSequential] && ![[$load_inst getMaster] isBlock] && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "CLK"} {
+        lappend registers [$load_inst getName]/CLK
+      }
+    }
+  }
+  return $registers
+}
+proc top_mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin_name $pins {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk slow]}]
+  }
+  return [expr {$sum / max([llength $pins], 1) * 1e12}]
+}
+set root_registers {}
+foreach root $register_roots {
+  set registers [top_root_registers $root]
+  if {[llength $registers]} {
+    dict set root_registers $root $registers
+  }
+}
+set root_delays 0
+set latest ""
+for {set round 0} {$round < 12} {incr round} {
+  set means {}
+  dict for {root registers} $root_registers {
+    dict set means $root [top_mean_arrival $registers]
+  }
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "clock: root balance round $round, [join [lmap {root mean} $means {format {%s %d registers %.1f ps} $root [llength [dict get $root_registers $root]] $mean}] {, }]"
+  set inserted 0
+  dict for {root mean} $means {
+    if {$mean >= $latest - $clock_balance_tolerance} continue
+    lassign [[sta::sta_to_db_pin [get_pins $root]] getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $root] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_root_delay_$root_delays -net_name clk_root_delay_$root_delays
+    # The root moves up to the new buffer's input, which later delays must drive
+    set buffer [lindex [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[string match clk_root_delay_${root_delays}* [$inst getName]] ? [$inst getName] : [continue]}
+    }] 0]
+    set registers [dict get $root_registers $root]
+    dict unset root_registers $root
+    dict set root_registers $buffer/A $registers
+    set register_roots [lmap pin $register_roots {expr {$pin eq $root ? "$buffer/A" : $pin}}]
+    incr root_delays
+    incr inserted
+  }
+  if {!$inserted} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock: $root_delays delay buffers ahead of the tree's roots"
+
 set file [open $slice_views/pgdir_slice_slow.latency]
 set slice_latency [string trim [read $file]]
 close $file
