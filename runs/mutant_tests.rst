@@ -6,8 +6,9 @@ caught in the draw over all modules and 18 of 20 in control logic. The slice's o
 caught every mutant of its draw except one that the command proved equivalent. Each
 survivor was applied by hand to a copy of the RTL under ``build/`` and run against all
 twelve bench runs, first to see it survive and then against the new tests. Two now fail a
-run of the top's bench, one fails the slice's own bench, and three cannot change any
-output, for the reasons worked through below.
+run of the top's bench, one fails the slice's own bench, two fail unit benches of the top's
+blocks with stand-in slices, and one cannot change any output, for the reasons worked
+through below.
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +33,12 @@ output, for the reasons worked through below.
      - ``pgdir_slice_tb``, run ``counters``, an extra bench of the slice's configuration
    * - 7
      - ``g_dispatch[3]``: the first-credit gate of slice 3 always open
-     - equivalent
-     - the four slices return their first credits in the same cycle
+     - survives at the top, caught by a unit bench
+     - ``pgdir_first_credit_tb``: stand-in slices, each in turn clearing last
    * - 11
      - ``u_completion.u_channel1``: a wrong channel guess does not cancel the read stage
-     - equivalent
-     - the guess is never wrong
+     - survives at the top, caught by a unit bench
+     - ``pgdir_completion_tb``: stand-in slices answering out of order
    * - 109
      - ``u_slice_ne.u_front``: ``~read_history[1]`` stuck at 1 in the read-slot rule
      - equivalent
@@ -113,36 +114,66 @@ only benches of ``pgdir_top``. Mutant 21 therefore stays a survivor of the top's
 First-credit gate (7)
 ---------------------
 
-``credit_seen`` of a dispatch only feeds ``slices_ready``, the AND of all four, which
-opens the request ports after reset. The four slices are the same module with the same
-inputs during the clear: their resets come from one flop vector loaded from
-``core_rst_n``, no lookup reaches a slice before its first credit, and the clear counts
-256 write slots regardless of the register chain. Their first ``lkp_credit`` pulses
-therefore fall in the same cycle, and so do the four ``credit_seen``. With slice 3's gate
-stuck open, ``slices_ready`` still rises in the cycle that slices 0 to 2 set it. The
-command's equivalence proof on the flattened top, with its arrays cut out, ended without
-a result, as it did for mutants 11 and 109.
+``credit_seen`` of a dispatch feeds only ``slices_ready``, the AND of all four, which opens
+the request ports after reset. The four slices are one module with the same inputs during
+the clear, so their first ``lkp_credit`` pulses fall in one cycle, and with slice 3's gate
+stuck open ``slices_ready`` still rises when slices 0 to 2 set it. No run of the whole top
+can tell, and the command's equivalence proof on the flattened top ended without a result.
+A copy of the RTL with a print at each ``credit_seen`` rise showed the four first credits
+in one cycle in each of the 77 reset releases of the twelve runs.
 
-A copy of the RTL with a print at each ``credit_seen`` rise was run through all twelve
-runs. In each of the 77 reset releases the four slices' first credits came in one cycle.
+The rule does not rest on the slices agreeing: the request ports stay low until every slice
+has cleared its arrays (Palletjack-DIR interface, section Resets), and a slice sends its
+first credits only after the clear. ``tb/unit/pgdir_first_credit_tb.sv`` runs ``pgdir_top``
+with a stand-in slice (``tb/unit/pgdir_slice_stand_in.sv``) whose clear length is set per
+instance during reset. Over 23 core resets, most in mid-traffic, each slice in turn clears
+last by 1, 5 and 60 cycles and first, and the other lengths are staggered and random.
+Requests are offered from the first cycle after each release. Both ready ports must stay low
+until the last first credit and rise within 8 cycles of it (3 on the design), no lookup may
+reach a slice without a credit, and every completion is checked against its request::
+
+  first_credit: failure at 3959.500 ns, clk cycle 3960, round u_slice_sw_late_5: req0_ready
+  is 1 265 cycles after the reset release, before every slice gave its first credit; first
+  credits: u_slice_nw 262 u_slice_ne 262 u_slice_se 262 u_slice_sw none
+
+A lag of one cycle does not show the mutant, since the ports open three cycles after the
+last credit. The bench replaces the slice module, so the command cannot take it as a bench
+of ``pgdir_top`` and mutant 7 stays a survivor of the top's draw. It does not exercise the
+ring, snoops or the real slice's clear.
 
 Completion channel recovery (11)
 --------------------------------
 
-``fresh_wrong`` is set only when a response was sorted by a channel guess that differs
-from its entry's channel. The guess is ``order_channel[order_read]``, written at each send
-and read at each response. It is always right, for three reasons. The slice answers in
-the order in which it took its lookups, through a FIFO queue and a fixed pipeline. The
-write and read pointers reset together with the slice, and no lookup is sent before the
-slice's first credit, so no response of an earlier life arrives. And at most six lookups
-are in flight per slice against eight slots: the credits allow three sent and not yet
-read, and a lookup stays six cycles between its read and the cycle after its response,
-with reads at least two cycles apart. With ``fresh_wrong`` always low, the mutant leaves
-``stage_live`` unchanged.
+The channel guess ``order_channel[order_read]`` is the channel of the oldest lookup in flight
+to a slice. It is right whenever the slice answers in the order in which it took its
+lookups, as it must (Palletjack-DIR interface, section Slice ports), so no run of the whole
+top makes it wrong: a copy of the RTL that printed every wrong guess printed none over the
+104,339 completions of the twelve runs.
 
-The instrumented copy printed every cycle with ``wrong0`` or ``wrong1`` set. Over all twelve
-runs, 104,339 completions, none was printed. The recovery path is kept in the design as
-written, since the RTL is frozen, and mutant 97 shows that the bench now sees it act.
+The recovery is there for a slice that breaks that order. ``tb/unit/pgdir_completion_tb.sv``
+drives ``pgdir_top_completion`` with the payload arrays, a stand-in table with one live
+transaction per set, a stand-in dispatch that registers responses and guesses as the
+dispatch does, a stand-in snoop engine, and four stand-in slices that answer their ready
+lookups in random order. It runs with slices in order and out of order, with snoops, format
+errors and either channel stalled, across a mid-traffic reset, and ends with 16 pairs in
+which the later of two lookups to one slice, from the other channel, is answered first.
+Every completion must leave on its request's channel with the word of the interface guide,
+after its response or last snoop and only once, and free its entry within four cycles of
+acceptance. The run fails unless each channel began to read at least 20 wrongly guessed
+responses (159 and 215 on the design)::
+
+  completion: failure at 437.500 ns, clk cycle 438, phase out_of_order: completion
+  0x3134983d001200bf on channel 1 matches no outstanding request of that channel
+
+The stand-in slices break the slice's order rule on purpose, so the bench shows that the
+recovery works, not a case of the assembled design. The dispatch is a model there, not
+``pgdir_top_dispatch``. Mutant 11 stays a survivor of the top's draw for the same reason as
+mutant 7.
+
+Both benches run in ``scripts/unit_bench.sh`` (``make unit-bench``, and a step of CI) in
+about 17 s. With ``--mutant`` the script makes each mutant in a copy of the RTL, at its one
+instance only, and fails unless the bench fails there; a bench log without its PASS line
+fails the script as well.
 
 Read-slot rule (109)
 --------------------
@@ -255,5 +286,6 @@ Not done
 Coverage, gate-level simulation and the release bars were not run with the new tests.
 On two threads the two-snoop size takes 247 s of the 300 s limit, so a loaded machine can
 push it over. Mutant 21 remains a survivor of the top's draw. The victim order steps leave count bit 4
-unexercised. The equivalence of mutants 7 and 11 rests on the reasoning above and on
-instrumented simulation, not on a proof.
+unexercised. Mutants 7 and 11 are caught by unit benches that the command does not count, so
+both remain survivors of the top's draw. The unit benches run one seed each, with Icarus
+only, and their 8-cycle opening bound and 4-cycle freeing bound are the benches' own.

@@ -37,6 +37,9 @@ step coverage_slice signoff run signoff/pgdir_slice.toml --only coverage --out b
 # Four-state reset check with Icarus
 step fourstate sh scripts/check_fourstate.sh
 
+# Unit benches with stand-in slices, each seen to catch its mutant
+step unit_bench bash scripts/unit_bench.sh --out build/ci/unit_bench --mutant build/ci/unit_bench/mutants
+
 # Slice flow through global placement, with its design, floorplan and early sign-off checks
 step slice_flow make ci-slice DESIGN=pgdir_slice
 
