@@ -265,7 +265,7 @@ Flat timing per instance
 ``scripts/flat_timing.sh`` times both levels flat, with the top's netlist and SPEF and each
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
-to slice, slice to top, or inside the top. The top routed by run ``top_route_7`` was timed
+to slice, slice to top, or inside the top. The top routed by run ``top_route_8`` was timed
 with the base slice (``slice_signoff_8``) and with the changed slice (``slice_eco_3``).
 
 .. list-table:: Base design, worst slack per instance (ps)
@@ -278,35 +278,35 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +167.1 (top to slice)
+     - +171.2 (top to slice)
      - +7.3 (inside)
      - +39.2 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_ne``
-     - +147.5 (top to slice)
+     - +122.5 (top to slice)
      - +7.3 (inside)
-     - +39.5 (inside)
+     - +39.6 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_sw``
-     - +155.4 (top to slice)
+     - +158.5 (top to slice)
      - +7.3 (inside)
      - +39.2 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_se``
-     - +126.9 (slice to top)
+     - +133.5 (top to slice)
      - +7.3 (inside)
-     - +39.4 (inside)
+     - +39.6 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - top
-     - -95.0
-     - +5.8
-     - +27.0
-     - +27.0
-     - +6.5
+     - -101.6
+     - +2.1
+     - +23.0
+     - +27.1
+     - +7.1
 
 .. list-table:: Changed design, worst slack per instance (ps)
    :header-rows: 1
@@ -324,11 +324,11 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_ne``
-     - +142.9 (inside)
+     - +125.7 (top to slice)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
-     - +15.5 (inside)
+     - +14.6 (slice to top)
    * - ``u_slice_sw``
      - +142.9 (inside)
      - +4.9 (inside)
@@ -336,27 +336,27 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_se``
-     - +129.8 (slice to top)
+     - +136.7 (top to slice)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
-     - +14.8 (slice to top)
+     - +15.5 (inside)
    * - top
-     - -94.5
-     - +5.8
-     - +27.0
-     - +27.0
-     - +6.5
+     - -101.6
+     - +2.1
+     - +23.0
+     - +27.1
+     - +7.1
 
 Hold is met at every instance in both designs, modes and corners. Setup fails inside the top
-only, on ``req1_data[42]`` into ``u_ingress1.main_data[42]``, an input path. Every slice
-instance meets setup by more than 125 ps.
+only, on ``u_ingress1.main_data[41]`` into ``u_ingress0.main_data[82]``. Every slice instance
+meets setup by more than 120 ps.
 
 The script also measures the clock at the boundary: the mean arrival at the top's registers
 on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
-In the base design the four slices read -10.2 to +6.3 ps against their registers and -5.6 to
-+11.0 ps against their pins at SS, and -11.4 to +3.1 ps and -10.1 to +4.4 ps at FF; the changed
-design reads -10.4 to +6.3 ps and -7.3 to +9.4 ps at SS. All are within the limit.
+In the base design the four slices read -1.8 to +7.1 ps against their registers and +2.9 to
++11.8 ps against their pins at SS, and -2.7 to +5.3 ps and -1.3 to +6.7 ps at FF; the changed
+design reads -2.1 to +7.0 ps and +1.0 to +10.2 ps at SS. All are within the limit.
 
 The ECO and its spares
 ----------------------
@@ -459,35 +459,37 @@ databases with their extracted parasitics and the derates of the constraints:
      - +258.9
      - +131.4
      - +24.3
-   * - top, ``top_route_7``
-     - +471.7
-     - -67.5 (``u_replay.u_bank1`` write data)
-     - +148.2
-     - +12.3
+   * - top, ``top_route_8``
+     - +476.2
+     - -11.8 (``u_replay.u_bank1`` write enable)
+     - +135.5
+     - +10.6
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
 workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
-the top of ``top_route_7`` reads 184.4 mW in all (run ``top_signoff_6``).
+the top of ``top_route_8`` reads 184.6 mW in all (run ``top_signoff_10``).
 
 Open items
 ----------
 
 The top is not signed off, in either design. Its open items, each with its figure, are the
-rows of ``signoff/pending`` (runs ``top_signoff_7`` and ``top_eco_signoff_5``):
+rows of ``signoff/pending`` (runs ``top_signoff_10`` and ``top_eco_signoff_6``):
 
-* Setup -94.3 ps at SS in func, 1,348 of 14,678 endpoints, after the threshold-voltage ECO
-  on the routed top: paths from ``u_ingress0.main_data`` into the replay queue's waiting
-  keys, whose capture registers the top's tree clocks about 100 ps before the launch
-  registers. Hold is met in both modes at every corner.
-* 16 router violations, 14 of them M3 shapes against VDD or VSS on the rail rows of the
-  grid's M2-to-M7 stacks, 2 LVS shorts through those rows, and 2 DRC markers of an M5 jog
-  at the router's one M5 short. The GDS and netlist of the top are therefore not yet fit for
-  tape-out.
-* Slew over 320 ps at 13 pins at SS, worst 344.0 ps.
+* Setup -101.6 ps at SS in func, 246 of 14,678 endpoints and -7.5 ns in all, after the
+  routed top's ECO: paths from the ingress registers through the transaction table's key
+  match and the consume decision back into the other ingress register's enable, about
+  1,000 ps of logic and wire at SS. Hold is met in both modes at every corner.
+* Slew over 320 ps at 6 pins at SS, worst 335 ps, at loads of placement buffers that drive
+  long wires. The ECO on the routed top swaps cells for twins of one layout only and cannot
+  size them.
 * The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
   stitched through; the sign-off command cannot describe inserted scan on a hardened
   block's pins (``tool:`` rows). The scan shift simulation stands in for them.
-* Flat timing: setup inside the top, -95.0 ps base and -94.5 ps changed.
+* Flat timing: setup inside the top, -101.6 ps in both designs.
+
+Routing, DRC and LVS of the top are clean in both designs. The routed top's ECO removed 13
+of the grid's 8,486 M2-to-M7 stacks where the detailed route had left signal wires against
+them; the static drop is 1.47% of the 1.5% limit with them removed.
 
 The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
 those of this open layout, and the top's sign-off configurations name them under

@@ -690,9 +690,19 @@ split point, the split point midway between the two slice pin columns, and one t
 for each column, on nets of twice the signal width and spacing up to the tap buffers. The
 two tap nets, from each tap buffer to its pair of slice pins, are routed at the signal width
 and spacing, because a slice's clock pin is one M5 track on the slice's edge and its gcell
-lies under the slice's obstruction. The register tree hangs on the split point. Finally the flow compares the top's mean register latency at SS with the
-trunk's arrival at the slice pins plus the slice's own latency, and inserts delay buffers
-ahead of the register tree or ahead of the taps until the two agree within 12 ps.
+lies under the slice's obstruction. The register tree hangs on the split point. The tree
+builder builds the clock gates' tree apart from the registers' tree, so the flow next puts
+delay buffers ahead of the earlier root until the two roots' mean register latencies agree
+within 12 ps (one buffer in run ``top_clock_9``, 336.6 against 351.7 ps before it). Finally
+the flow compares the top's mean register latency at SS with the trunk's arrival at the
+slice pins plus the slice's own latency, and inserts delay buffers ahead of the register
+tree or ahead of the taps until the two agree within 12 ps.
+
+After the detailed route, the routed top's ECO may swap a leaf buffer or a clock gate copy
+for its twin of another threshold voltage, which has the same layout, to move its registers'
+clock by a few picoseconds. A swap stays only where it helps setup, keeps hold at that cell's
+registers, and leaves the port registers within 45 ps of the mean register latency at every
+corner.
 
 Clock gates sit behind the clock gate wrapper, and ``scan_en`` drives their test enable,
 so each gated clock runs during scan shift. In ``shift`` both clocks run at 10 ns from
@@ -839,7 +849,10 @@ the die, with a VDD strap of M8 and of M9 on its centre lines.
      - Follow the cell rows. They join M7 by a via stack at every crossing, at most three
        cuts wide, so that the stack's M3 to M5 pads close five M3 tracks across the rail
        and not fourteen. The narrower stacks raised the worst drop to 10.4 mV (1.49%, run
-       ``top_signoff_6``); the figures below are from the seven-cut stacks.
+       ``top_signoff_6``); the figures below are from the seven-cut stacks. Where the
+       detailed route leaves a signal shape against a stack, an ECO on the routed top
+       removes that stack (13 of 8,486 in run ``top_route_8``), and the rail is fed by its
+       other stacks.
    * - M7 straps
      - 0.544 um
      - 5.4 um

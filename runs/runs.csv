@@ -122,3 +122,15 @@ top_signoff_6,6_final,-94.3,-53320,5.8,,16,6534.9,whole signoff run of the top o
 top_eco_signoff_4,6_final,-94.3,-53320,5.8,,16,,whole run of pgdir_top-eco on the top of top_route_7 with the slice of slice_eco_3 (recorded): SIGNOFF FAIL pgdir_top-eco 23 passed; the same misses as top_signoff_6
 top_signoff_7,6_final,-94.3,-53320,5.8,,16,6534.9,whole signoff run of the top of top_route_7 with the pending list brought up to date (recorded): SIGNOFF OPEN pgdir_top 23 passed; open equiv rtl (both tool rows) routing drc lvs slack electrical; drop 1.49%
 top_eco_signoff_5,6_final,-94.3,-53320,5.8,,16,,whole run of pgdir_top-eco on the top of top_route_7 with the slice of slice_eco_3 (recorded): SIGNOFF OPEN pgdir_top-eco 23 passed; the same open items
+top_clock_9,4_cts,-0.1,-0.2,7.0,,,6459.1,clock stage of top_place_17 (commit a436014) with the clock gates' tree balanced against the registers' tree at their roots: one delay buffer ahead of the gates' root (336.6 against 351.7 ps at SS; 361.3 against 348.7 after); one delay buffer to the slices; registers 382.1 ps against 371.6 ps at SS; shift session 103 hold buffers
+top_grt_11,5_1_grt,-77.9,-8976.7,-1.1,0,,6631.5,global route of top_clock_9: rounds start at -192.9 -115.9 -111.8 and -97.0 ps; the settle round took -79.5 to -77.9 ps; no overflow (M4 55.9% the fullest layer); 47789 cells
+top_route_8,5_route,,,,,13,,detailed route of top_grt_11 bounded at iterations 0 to 7 (31270 9501 8089 682 58 13 13 violations); 32 minutes at 12 threads; peak 22.2 GB; all 13 are M3 shapes against VDD or VSS at grid stacks; no signal-to-signal short
+top_repair_11,5_3_repaired,-119.0,-11163.1,-0.7,,,,threshold-voltage ECO of commit 4a85247 on the extracted top_route_8: setup -142.5 ps (975 register data pins; -33.2 ns) before; 922 swaps; hold -0.7 ps at FF left (u_ingress1.main_data[56] into u_ingress1.skid_data[9] through one HB4xp67_R; no cell on it had setup room)
+top_signoff_8,6_final,-119.0,-11370,-0.7,,13,6577.5,whole signoff run of top_repair_11 (not recorded) during a rebuild of its own GDS and SPEF: its LVS DRC and power figures read half-written files and are not used; clocks failed port_skew at SS 52.7 ps (77 of 1753 port registers over 50 ps; u_ingress1.skid_data[81] at 475.4 against the mean 422.8 ps)
+top_repair_12,5_3_repaired,-119.0,-11163.1,-0.7,,,,stack ECO (new) on top_route_8: 13 of the 8486 M2-to-M7 stacks removed at the router's 13 markers; then the threshold-voltage ECO as top_repair_11
+top_repair_13,5_3_repaired,-101.6,-7220.2,1.4,,,,stack ECO and threshold-voltage ECO with clock-cell swaps (new) on top_route_8: 53 of 148 clock cell swaps kept for skew (-119.0 to -101.6 ps; 441 to 211 register data pins); port registers judged against their own mean; 2 clock gate copies swapped for hold (-0.5 to +1.4 ps); a first trial of these swaps read -1000.9 ps after an undone swap until a later full query and stopped on a stale path object, so each undo is now timed at once and checked
+top_signoff_9,6_final,-101.6,-7464,1.4,,0,6577.5,whole signoff run of top_repair_13 (not recorded): SIGNOFF FAIL pgdir_top 22 passed; nothing fails under the pending rows routing lvs and drc (no router violation or LVS short; DRC clean in the 125 sampled windows); IR passes; clocks fail port_skew 52.2 ps at SS and 50.2 ps at TT (u_ingress1.skid_data[81] at 475.4 against the mean 423.2 ps); rebuilt fails on the committed views of top_route_7; slew 6 pins at SS (worst 335 ps); setup -101.6 ps (246 endpoints)
+top_repair_14,5_3_repaired,-101.6,-7220.0,2.1,,,,stack ECO and threshold-voltage ECO of the committed flow on top_route_8: port registers judged against the mean of all registers (52.7 to 47.9 ps at most by 15 clock cell swaps); 52 of 148 clock cell swaps kept for skew; hold checked at each moved cell's registers; 989 swaps applied with no cell moved and 3370427 wire entries as routed
+top_repair_15,5_3_repaired,-84.0,-36753.4,-4.9,,,,trial of the clock-cell swaps on top_route_7's database with its 15 stacks at router markers removed (one M2 short between two signal nets stays there): setup -140.5 to -94.3 ps by the threshold-voltage swaps and to -84.0 ps by 105 clock cell swaps; hold -4.9 ps after the hold loop undid 200 slowed cells in turn; not carried on
+top_signoff_10,6_final,-101.6,-7474,2.1,,0,6577.5,whole signoff run of the top of top_route_8 with its stack and threshold-voltage ECO (top_repair_14; recorded): SIGNOFF OPEN pgdir_top 26 passed; open equiv rtl (both tool rows) slack electrical; routing lvs drc clocks ir pass; drop 1.47% (VSS 10.3 mV); port registers 46.5 ps from the mean at SS; slew 6 pins at SS (worst 335 ps); register latency 423.1 ps
+top_eco_signoff_6,6_final,-101.6,-7474,2.1,,0,,whole run of pgdir_top-eco on the top of top_route_8 with the slice of slice_eco_3 (recorded): SIGNOFF OPEN pgdir_top-eco 26 passed; the same open items as top_signoff_10

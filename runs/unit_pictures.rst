@@ -87,15 +87,15 @@ which was seen on ``build/pgdir_slice/3_place.odb``.
      - ``build/pgdir_top/3_place.odb`` (placed at 14:24)
      - placement, before the clock tree
    * - ``pgdir_top_4_cts_units.png``
-     - ``build/pgdir_top/4_cts.odb`` (from that placement)
+     - ``build/pgdir_top/4_cts.odb`` (``top_clock_9``, from that placement)
      - clock tree, trunk and hold repair
    * - ``pgdir_slice_groute_congestion.png``
      - ``build/pgdir_slice/5_route.odb``
      - global routes of the routing stage's last incremental route, which the routed
        database keeps
    * - ``pgdir_top_groute_congestion.png``
-     - not made
-     - see below
+     - ``build/pgdir_top/5_1_grt.odb`` (``top_grt_11``)
+     - global routes of the routing stage's settle round
 
 Colours of the slice pictures, with the cells of each unit at placement:
 
@@ -214,13 +214,11 @@ the western bay, 120 in the eastern bay and 45 in the band along the spine edge.
 Not done
 --------
 
-The top's congestion picture was not made. The top's global route from the 14:24
-placement stopped at extra iteration 38 of 50 without writing a database, and the
-older global-routed
-databases (``4_groute.odb`` and ``5_1_grt.odb``) are of an earlier placement. Once
-``build/pgdir_top/4_groute.odb`` is rebuilt, the picture is made by
-``make congestion-image DESIGN=pgdir_top``, or from the database after the clock tree
-with ``CONGESTION_STAGE=5_1_grt``.
+The top's congestion picture was made later, from the global route of route pass 8
+(``top_grt_11``), whose report shows no overflow (M4 the fullest layer at 55.9%). The map
+draws the slices as full, since the top routes over them on M7 only, and reads 184,116
+bins with none over 100%. The placement pictures of the top are of the 14:24 placement,
+which route pass 8 still uses.
 
 The cell counts of the pictures are not those of the tables. The pictures include the
 buffers, hold buffers and spare cells of the flow, and the tracing of unnamed cells can

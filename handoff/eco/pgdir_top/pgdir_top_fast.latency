@@ -1,1 +1,1 @@
-254.9
+263.3

@@ -1,1 +1,1 @@
-374.6
+387.1

@@ -1,1 +1,1 @@
-298.6
+308.4

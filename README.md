@@ -8,7 +8,7 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_7`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_8`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
@@ -24,18 +24,17 @@ Not signed off as a whole. Both slice designs sign off, and the top does not.
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
   the ECO is described in `runs/slice_eco.rst`).
-* Top: the whole run of the build made with the flow of commit 4a85247 (runs `top_route_7`
-  and `top_signoff_7`, recorded) ends
-  `SIGNOFF OPEN pgdir_top: 23 passed`, open in setup, slew, router violations, DRC and LVS at
-  the router's shorts, and the two netlist comparisons; each miss stands in `signoff/pending`
-  with its figure. Hold is met in both modes at every corner, and the static drop and the
-  clock checks pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_5`) ends
-  `SIGNOFF OPEN pgdir_top-eco: 23 passed` with the same open items. The record of the
-  seventh route pass (`runs/pgdir_top_route_7.rst`) gives the changes and their figures.
+* Top: the whole run of the build of route pass 8 (runs `top_route_8` and `top_signoff_10`,
+  recorded) ends `SIGNOFF OPEN pgdir_top: 26 passed`, open in setup, slew and the two netlist
+  comparisons; each miss stands in `signoff/pending` with its figure. Routing, DRC and LVS
+  are clean, hold is met in both modes at every corner, and the static drop and the clock
+  checks pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_6`) ends
+  `SIGNOFF OPEN pgdir_top-eco: 26 passed` with the same open items. The record of the
+  eighth route pass (`runs/pgdir_top_route_8.rst`) gives the changes and their figures.
 * Flat timing of both levels (`scripts/flat_timing.sh`) meets hold at SS and FF in both
   modes for every instance of both designs, keeps the boundary clock within 30 ps at all
-  four slices, and fails setup inside the top only (-95.0 ps base, -94.5 ps changed). The
-  scan shift simulation passes on the final netlists of both designs (48 segments each).
+  four slices, and fails setup inside the top only (-101.6 ps in both designs). The scan
+  shift simulation passes on the final netlists of both designs (48 segments each).
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it.
@@ -47,36 +46,37 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build made by `make top-gds top-views` with the flow of commit 4a85247 in a second checkout
-(run `top_route_7`); since then the top's flow files have changed in one comment only.
+build made by `make top-gds top-views top-eco`: its stages up to the detailed route with the
+flow of commit 4a24119 (run `top_route_8`), and its ECO stage and later with the flow of
+commit c703a8e, which the top's flow files still match.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_7` (bench `workload`) |
-| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_7` |
-| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_7` (bench `idle_latency`) |
+| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_10` (bench `workload`) |
+| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_10` |
+| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_10` (bench `idle_latency`) |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_8` |
-| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_7` |
+| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_10` |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
 | Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
 | Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
-| Top setup slack, SS, func | at least 0 | -94.3 ps, 1,348 of 14,678 endpoints, -53.3 ns in all (-140.5 ps before the routed top's threshold-voltage ECO) | `top_signoff_7` |
-| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes | `top_signoff_7` |
-| Top static IR drop | at most 1.5% | 1.49% | `top_signoff_7` |
-| Top slew | at most 320 ps | 13 pins over at SS, worst 344.0 ps; TT and FF pass | `top_signoff_7` |
-| Top router violations, DRC, LVS | clean | 16 router violations (14 at the grid stacks' rail rows); DRC 2 markers at the router's M5 short, clean otherwise in the 125 windows checked; 2 LVS shorts | `top_signoff_7` |
-| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 371.1 ps against 386.5 ps before routing (aimed 15 ps ahead); in flat timing -10.2 to +6.3 ps from the slices' registers and -5.6 to +11.0 ps from the slice pins | `top_clock_8`, `scripts/flat_timing.sh` on `top_route_7` |
-| Flat timing across both levels | no negative slack | hold met everywhere; setup -95.0 ps inside the top | `scripts/flat_timing.sh` on `top_route_7` |
-| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_7` |
+| Top setup slack, SS, func | at least 0 | -101.6 ps, 246 of 14,678 endpoints, -7.5 ns in all (-142.5 ps before the routed top's threshold-voltage ECO) | `top_signoff_10` |
+| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+2.1 ps at FF) | `top_signoff_10` |
+| Top static IR drop | at most 1.5% | 1.47% (VSS; VDD 1.12%) | `top_signoff_10` |
+| Top slew | at most 320 ps | 6 pins over at SS, worst 335 ps; TT and FF pass | `top_signoff_10` |
+| Top router violations, DRC, LVS | clean | clean (DRC in the 125 windows checked), after the ECO removed the 13 grid stacks at the router's markers | `top_signoff_10` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 382.1 ps against the slices' 386.6 ps before routing (aimed 15 ps ahead); in flat timing -1.8 to +7.1 ps from the slices' registers and +2.9 to +11.8 ps from the slice pins | `top_clock_9`, `scripts/flat_timing.sh` on `top_route_8` |
+| Flat timing across both levels | no negative slack | hold met everywhere; setup -101.6 ps inside the top | `scripts/flat_timing.sh` on `top_route_8` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_8` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_8` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_8` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 409.4 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_7` |
-| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_7` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 423.1 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_10` |
+| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_10` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_8` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI `mutants_top` |
+| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `top_signoff_10`, CI `mutants_top` |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | CI `coverage_slice` |
-| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_7`, CI `coverage_top` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_10`, CI `coverage_top` |
 
 ## Test command
 
@@ -84,7 +84,8 @@ build made by `make top-gds top-views` with the flow of commit 4a85247 in a seco
 
 It runs `scripts/ci.sh`, which prints each step and closes with a count of passed and
 failed steps: the reference model's own test, `signoff run --only lock,design,bench` and
-`--only coverage` at both levels, the four-state reset check, the slice flow through global placement with its design
+`--only coverage` at both levels, the four-state reset check, the unit benches with their
+mutants, the slice flow through global placement with its design
 and floorplan checks and `signoff run --early`, the top's early sign-off on its synthesized
 netlist, and mutants at both levels. `.ci/run` installs what it needs and calls it.
 
@@ -102,6 +103,8 @@ Other targets:
 
 `scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
 netlists in Icarus and checks each of the 40 top segments and the 8 slice chains.
+`make unit-bench` runs the unit benches of the first-credit gate and the completion unit,
+and checks that each fails with its mutant.
 
 ## Tools
 
@@ -121,7 +124,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `macros/` | behavioural models of the four SRAM types with their LEF's ports |
-| `tb/` | the self-checking testbench and the four-state check |
+| `tb/` | the self-checking testbench, the four-state check and, in `tb/unit/`, unit benches with stand-in slices |
 | `model/` | the reference model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases written by `model/make_cases.py` |
 | `flow/` | the Tcl flow library, per-block scripts and the constraints by mode |
@@ -134,25 +137,26 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* Top setup, -94.3 ps at SS after the threshold-voltage ECO on the routed top. The worst
-  paths run from `u_ingress0.main_data` into the replay queue's waiting keys, whose capture
-  registers the top's tree clocks about 100 ps before the launch registers (358.3 against
-  458.6 ps at SS in the flow's final report of `top_route_7`), and one placement buffer drives 18 loads with 99.8 ps of wire delay to one
-  of them. The repair rounds at global route do not converge: a round's buffers, judged on
-  placement estimates, read worse on the next global route (-149.7 to -191.5 ps in
-  `top_grt_10`), and the extracted top reads a few percent slower again.
-* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB. It
-  leaves 16 violations, 14 of them M3 shapes against the supplies on the rail rows of the
-  grid's M2-to-M7 stacks, which give 2 LVS shorts and, at one M5 short, 2 DRC markers. A
-  second bounded route with the wires kept did not reduce them (`top_route_7b`).
+* Top setup, -101.6 ps at SS after the ECO on the routed top (`top_signoff_10`). The worst
+  paths run from the ingress registers through the transaction table's key match and the
+  consume decision back into the other ingress register's enable, about 1,000 ps of logic and
+  wire at SS, with about 130 ps of wire delay on each of two high-fanout nets. Swapping cells for
+  faster twins and the clock cells for skew took it from -142.5 ps; the rest needs shorter
+  paths, from placement or from the RTL. The repair rounds at global route do not converge
+  either: a round's buffers, judged on placement estimates, read worse on the next global
+  route, and the extracted top reads a few percent slower again.
 * Changes on the routed top that size or add cells need the router again, which crashed or
-  started over with a million violations in earlier passes; the ECO stage therefore only
-  swaps cells for twins of one layout. The 13 slew misses at SS need stronger drivers of
-  another size.
-* The narrower grid stacks raised the top's static drop from 1.15% to 1.49% of the 1.5%
-  limit.
-* The top's registers are clocked at 409 ps at SS by the sign-off's measure, against the aim
-  of 350 ps.
+  started over with a million violations in earlier passes, and a detailed route rips up
+  every net. The ECO stage therefore only swaps cells for twins of one layout and removes
+  grid stacks. The 6 slew misses at SS need stronger drivers of another size.
+* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB. Its
+  last violations lie against the grid's M2-to-M7 stacks, which the ECO removes (13 of 8,486
+  on `top_route_8`). On `top_route_7` one was an M2 short between two signal nets, which no
+  stack removal clears; a new route of the top may leave such a short again.
+* The top's static drop is 1.47% of the 1.5% limit; any change to the grid must be checked
+  against it.
+* The top's registers are clocked at 423 ps at SS by the sign-off's measure, against the aim
+  of 350 ps, and its port registers lie up to 46.5 ps from the mean, against 50 ps.
 * The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, which the
   sign-off command's inserted-scan description cannot name on a hardened block's pins; rtl
   also leaves two registers' next states undecided.
@@ -160,5 +164,6 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
   slice out of credits, a full table while a set is free or more than one snoop per
   transaction.
 * Mutant survivors of the top's draw that no test at the ports reaches: the first-credit gate
-  of one slice, the wrong-channel recovery of the completion and the saturation of the ECC
-  counters (described in `runs/mutant_tests.rst`).
+  of one slice and the wrong-channel recovery of the completion, which unit benches with
+  stand-in slices catch (`make unit-bench`), and the saturation of the ECC counters, which
+  the slice's own bench catches (described in `runs/mutant_tests.rst`).
