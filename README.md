@@ -160,9 +160,10 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
 * The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, which the
   sign-off command's inserted-scan description cannot name on a hardened block's pins; rtl
   also leaves two registers' next states undecided.
-* The Murphi pipeline model is smaller than the design: it does not reach two slices, a
-  slice out of credits, a full table while a set is free or more than one snoop per
-  transaction.
+* The Murphi models are smaller than the design: the pipeline model is checked at two
+  slices, one credit, one table entry and two snoops one size at a time, never together and
+  never at the design's sizes, and the cases left out rest on the bench runs named in the
+  specification's verification section.
 * Mutant survivors of the top's draw that no test at the ports reaches: the first-credit gate
   of one slice and the wrong-channel recovery of the completion, which unit benches with
   stand-in slices catch (`make unit-bench`), and the saturation of the ECC counters, which
