@@ -125,6 +125,40 @@ every instance, keeps the boundary clock at -1.8 to +7.1 ps from the slices' reg
 the path above. The scan shift simulation passes its 48 segments on the final netlists of
 both designs.
 
+Reproduction
+------------
+
+A clean checkout of commit ed01219 with an empty build folder (run ``top_repro_1``) built
+the slice, the top and the changed slice with ``make gds views DESIGN=pgdir_slice``, then
+``make top-gds top-views`` beside ``make eco eco-views``. Its top matches the build that was
+signed off: the final DEF and netlist, the ECO's 989 swaps, the 13 removed stacks, the
+router's markers and the hand-off LEF, Liberty and SDC are the same byte for byte, and the
+SPEF differs only in its date line. The global-routed database differs in a few bytes of
+the file with the same figures, and every later output is the same. The slice's DEF,
+netlist and views match those of ``slice_signoff_8``. No sign-off was run on this build.
+
+.. list-table:: Stage times of ``top_repro_1`` (wall time, stages beside each other)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - slice: synthesis to hand-off views
+     - 7 min
+   * - top: synthesis, floorplan and placement
+     - 5.6 min
+   * - top: clock tree and shift hold repair (7 threads)
+     - 13.5 min
+   * - top: global route and repair (7 threads)
+     - 49.6 min
+   * - top: detailed route (12 threads)
+     - 33.2 min
+   * - top: stack and threshold-voltage ECO
+     - 7.9 min
+   * - top: final database, GDS and timing views
+     - 3.8 min
+   * - changed slice and its views (beside the top)
+     - 17.4 min
+
 Not done
 --------
 

@@ -134,3 +134,4 @@ top_repair_14,5_3_repaired,-101.6,-7220.0,2.1,,,,stack ECO and threshold-voltage
 top_repair_15,5_3_repaired,-84.0,-36753.4,-4.9,,,,trial of the clock-cell swaps on top_route_7's database with its 15 stacks at router markers removed (one M2 short between two signal nets stays there): setup -140.5 to -94.3 ps by the threshold-voltage swaps and to -84.0 ps by 105 clock cell swaps; hold -4.9 ps after the hold loop undid 200 slowed cells in turn; not carried on
 top_signoff_10,6_final,-101.6,-7474,2.1,,0,6577.5,whole signoff run of the top of top_route_8 with its stack and threshold-voltage ECO (top_repair_14; recorded): SIGNOFF OPEN pgdir_top 26 passed; open equiv rtl (both tool rows) slack electrical; routing lvs drc clocks ir pass; drop 1.47% (VSS 10.3 mV); port registers 46.5 ps from the mean at SS; slew 6 pins at SS (worst 335 ps); register latency 423.1 ps
 top_eco_signoff_6,6_final,-101.6,-7474,2.1,,0,,whole run of pgdir_top-eco on the top of top_route_8 with the slice of slice_eco_3 (recorded): SIGNOFF OPEN pgdir_top-eco 26 passed; the same open items as top_signoff_10
+top_repro_1,6_final,-101.6,-7220.0,2.1,,13,,clean checkout of commit ed01219 with an empty build folder: slice then top (1 h 54 min from synthesis to views) beside the changed slice; final DEF netlist ECO swaps removed stacks router markers and hand-off LEF Liberty and SDC equal those of top_route_8 and top_repair_14 byte for byte (SPEF differs in its date line only); no sign-off run on it
