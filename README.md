@@ -48,7 +48,9 @@ every figure that rests on the fakeram and fakeregfile typical-only views is an 
 The slice figures come from the clean build at commit 96697bd and the top figures from the
 build made by `make top-gds top-views top-eco`: its stages up to the detailed route with the
 flow of commit 4a24119 (run `top_route_8`), and its ECO stage and later with the flow of
-commit c703a8e, which the top's flow files still match.
+commit c703a8e, which the top's flow files still match. A clean checkout of commit ed01219
+with an empty build folder rebuilt that top byte for byte in its final DEF, netlist and
+hand-off views (run `top_repro_1`, `runs/pgdir_top_route_8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
