@@ -146,7 +146,12 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
   faster twins and the clock cells for skew took it from -142.5 ps; the rest needs shorter
   paths, from placement or from the RTL. The repair rounds at global route do not converge
   either: a round's buffers, judged on placement estimates, read worse on the next global
-  route, and the extracted top reads a few percent slower again.
+  route, and the extracted top reads a few percent slower again. A trial of route pass 9
+  (`runs/pgdir_top_route_9.rst`, branch `loop-place`) holds the format check beside the
+  ingress register in the RTL and places the key registers beside the key match: its global
+  route ends at -66.6 ps (`top_grt_14`; -77.9 ps in `top_grt_11`), with the replay queue's
+  head register, not the ingress, starting the worst paths. It was not routed to the end or
+  signed off.
 * Changes on the routed top that size or add cells need the router again, which crashed or
   started over with a million violations in earlier passes, and a detailed route rips up
   every net. The ECO stage therefore only swaps cells for twins of one layout and removes
