@@ -148,10 +148,13 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
   either: a round's buffers, judged on placement estimates, read worse on the next global
   route, and the extracted top reads a few percent slower again. A trial of route pass 9
   (`runs/pgdir_top_route_9.rst`, branch `loop-place`) holds the format check beside the
-  ingress register in the RTL and places the key registers beside the key match: its global
-  route ends at -66.6 ps (`top_grt_14`; -77.9 ps in `top_grt_11`), with the replay queue's
-  head register, not the ingress, starting the worst paths. It was not routed to the end or
-  signed off.
+  ingress register in the RTL, places the key registers beside the key match and removes
+  spare hold buffers at global route. Its routed top ends at -14.6 ps of setup after the ECO
+  (57 endpoints; `top_repair_16`, `top_signoff_11`), with the replay queue's head register
+  starting the worst paths. It is not merged: its detailed route left one M4 spacing
+  violation between two signal nets near the west pins, which the routing and drc checks
+  fail. Its whole runs end SIGNOFF FAIL (drc, and levels until the slice is signed off
+  again); its worst slew pin reads 452.9 ps.
 * Changes on the routed top that size or add cells need the router again, which crashed or
   started over with a million violations in earlier passes, and a detailed route rips up
   every net. The ECO stage therefore only swaps cells for twins of one layout and removes
