@@ -45,10 +45,17 @@ module pgdir_top_ingress (
     end
   end
 
-  // Load the input register from the skid buffer first
+  // Load the input register from the skid buffer first. The format check of the half-independent
+  // fields is made on the loaded word and held beside it, so that the transaction table's consume
+  // decision, which feeds back into main_free, does not wait for it.
+  wire [95:0] load_data = skid_valid ? skid_data : req_data;
+  wire        load_format_error = (load_data[21:20] == 2'd3) | (|load_data[31:22]) | (|load_data[95:63]);
+  reg         format_error_q;
+
   always @(posedge clk) begin
     if (main_free) begin
-      main_data <= skid_valid ? skid_data : req_data;
+      main_data      <= load_data;
+      format_error_q <= load_format_error;
     end
   end
 
@@ -64,12 +71,11 @@ module pgdir_top_ingress (
     skid_data <= req_data;
   end
 
-  // Check the format
-  wire [1:0]  opcode = main_data[21:20];
+  // Check the format: the held check, and the page's half against the control register, which
+  // software may change while a request waits
   wire [30:0] page = main_data[62:32];
-  wire reserved_set = (|main_data[31:22]) | (|main_data[95:63]);
 
-  assign out_format_error = (opcode == 2'd3) | reserved_set | (page[30] != half);
+  assign out_format_error = format_error_q | (page[30] != half);
 
   assign req_ready  = ready_q;
   assign out_valid  = main_valid;

@@ -152,10 +152,105 @@ foreach stage {west middle east} {
     [join [lmap x $columns {format %.2f $x}] " "]]
 }
 
-# Place globally, driven by timing, then free the passing bus registers for legalization
+# Place globally, driven by timing
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# The ingress registers that the transaction table's key match reads (the key, the page's top
+# bit and the held format check) start the loop through the key match and the consume decision
+# back into the ingress registers' enable. The first placement leaves them at the request pins,
+# about 80 um east of the table's and the replay queue's key match, and the loop then crosses
+# that distance twice (u_ingress1.main_data[41] into u_ingress0.main_data[82], run top_route_8).
+# Set each of them at the centre of the cells that it drives, looking through buffers and
+# inverters, hold them there and place again, so that the loop crosses once and the request
+# inputs, which have half a cycle, carry the distance instead.
+set match_patterns {u_ingress*.main_data\[3[2-9]\]* u_ingress*.main_data\[4[01]\]* u_ingress*.main_data\[62\]* u_ingress*.format_error_q*}
+proc top_sink_centre {inst} {
+  set seen [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  set xs {}
+  set ys {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          if {![$sink isInputSignal]} continue
+          set cell [$sink getInst]
+          if {[dict exists $seen [$cell getName]]} continue
+          dict set seen [$cell getName] 1
+          if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+            lappend next $cell
+          } else {
+            set box [$cell getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $xs]]
+}
+set keepouts {}
 foreach inst [$block getInsts] {
-  if {[string match "u_pass_bus.stage_*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+      [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+  }
+}
+set match_regs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  foreach pattern $match_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend match_regs $inst
+      break
+    }
+  }
+}
+if {[llength $match_regs] != 24} {
+  error "place: expected 24 ingress registers read by the key match, found [llength $match_regs]"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $match_regs {
+  set centre [top_sink_centre $inst]
+  if {![llength $centre]} {
+    error "place: [$inst getName] drives no cell"
+  }
+  lassign $centre x y sinks
+  set old [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {54 * round(($x - $width / 2.0) / 54.0)}]
+  set y [expr {round($spine_bottom * $dbu) + $row_height * round(($y - $spine_bottom * $dbu) / $row_height)}]
+  # Step out of an array's keep-out to its nearer side
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $row_height > $y0 && $y < $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - $width - 54 : $x1 + 54}]
+      set x [expr {54 * round($x / 54.0)}]
+    }
+  }
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "place: %s from %.1f %.1f to %.1f %.1f, the centre of %d cells" [$inst getName] \
+    [expr {[$old xMin] / double($dbu)}] [expr {[$old yMin] / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
+}
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Free the held registers for legalization
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ([string match "u_pass_bus.stage_*" [$inst getName]] || [lsearch -exact $match_regs $inst] >= 0)} {
     $inst setPlacementStatus PLACED
   }
 }
