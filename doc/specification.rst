@@ -337,10 +337,10 @@ an idle slice, a free entry and a ready completion channel.
      - Work
    * - 0
      - top
-     - request captured in the east input register
+     - request captured in the input register, with the format check of its fields
    * - 1
      - top
-     - format check, set match against 32 entries, free entry chosen
+     - half check, set match against 32 entries, free entry chosen
    * - 2
      - top
      - entry written, lookup registered toward its slice
@@ -623,7 +623,13 @@ and hold repair between them, and stay fixed through global placement. The end s
 which the pin wires need. Hold repair may use the kit's delay cells (HB2xp67 to HB4xp67),
 since an HB4xp67 gives about 2.6 times the delay of a BUFx2 at FF and the input hold repair
 otherwise crowds the rows beside the pins. Ingress, completion
-and snoop logic lie at the east end. The replay arrays stand midway between the pin groups
+and snoop logic lie at the east end, except the ingress registers that the transaction
+table's key match reads: each channel's ten key bits, the page's top bit and the held format
+check. The flow sets each of them at the centre of the cells that it drives, found through
+buffers and inverters after a first global placement, and holds them there through a second
+one. The loop from those registers through the key match and the consume decision back into
+the input registers' enable then crosses the distance between the pins and the table once
+instead of twice, and the request inputs, which have half a cycle, carry it instead. The replay arrays stand midway between the pin groups
 of the two east slices, their pins facing each other across a 12 um channel for the
 queue's logic, and the payload arrays stand back to back 16 um west of them, among the
 transaction table's logic. Placed the other way round, each pair stood among the other

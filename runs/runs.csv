@@ -135,3 +135,11 @@ top_repair_15,5_3_repaired,-84.0,-36753.4,-4.9,,,,trial of the clock-cell swaps 
 top_signoff_10,6_final,-101.6,-7474,2.1,,0,6577.5,whole signoff run of the top of top_route_8 with its stack and threshold-voltage ECO (top_repair_14; recorded): SIGNOFF OPEN pgdir_top 26 passed; open equiv rtl (both tool rows) slack electrical; routing lvs drc clocks ir pass; drop 1.47% (VSS 10.3 mV); port registers 46.5 ps from the mean at SS; slew 6 pins at SS (worst 335 ps); register latency 423.1 ps
 top_eco_signoff_6,6_final,-101.6,-7474,2.1,,0,,whole run of pgdir_top-eco on the top of top_route_8 with the slice of slice_eco_3 (recorded): SIGNOFF OPEN pgdir_top-eco 26 passed; the same open items as top_signoff_10
 top_repro_1,6_final,-101.6,-7220.0,2.1,,13,,clean checkout of commit ed01219 with an empty build folder: slice then top (1 h 54 min from synthesis to views) beside the changed slice; final DEF netlist ECO swaps removed stacks router markers and hand-off LEF Liberty and SDC equal those of top_route_8 and top_repair_14 byte for byte (SPEF differs in its date line only); no sign-off run on it
+top_synth_9,1_synth,,,,,,5645.7,synthesis of the ingress with its format check held beside main_data (new format_error_q): 38219 cells against 38744; the 86 main_data bits that only the format check read are dropped; bench 16 of 16 runs pass on the RTL with 2000 lookups per 1000 cycles and 11 cycles idle latency
+top_place_18,3_place,-0.3,-0.5,-7.7,,,5915.2,placement of top_synth_9 with the 24 key-match ingress registers set at the centre of their loads after a first global placement and the whole top placed again around them: key registers from x 175 to 219 um (18 of 20 east of 205 um) to x 196 to 198 um
+top_clock_10,4_cts,-11.1,-25.4,9.2,,,6403.3,clock stage of top_place_18: no delay buffer ahead of the roots; one to the slices; 14 ahead of the ring_clk tree
+top_grt_12,5_1_route_before_repair,-126.0,-81636.9,-17.9,7,,6416.6,global route of top_clock_10 before repair (top_grt_11: -235.3 ps and -116.7 ns): overflow 1 at each of two gcells at x 7.4 to 8.0 um beside the passing bus's west stage; the stage stops on overflow; not carried on
+top_place_19,3_place,1.5,0.0,-10.2,,,5899.3,as top_place_18 but the second placement incremental: with every cell placed the placer skips it (GPL-0156) and the held registers' load logic stays at the pins; stopped in the clock stage
+top_place_20,3_place,1.4,0.0,-9.9,,,5899.0,as top_place_19 with the 109 cells that feed only the held registers' data inputs taken up before the incremental placement
+top_clock_11,4_cts,-28.1,-48.4,5.8,,,6376.8,clock stage of top_place_20: root means 349.0 and 337.8 ps (no delay buffer); one delay buffer to the slices (registers 370.5 against 371.5 ps at SS); 15 ahead of the ring_clk tree; shift session 124 hold buffers
+top_grt_13,5_1_grt,,,,0,,,global route of top_clock_11: before repair -132.8 ps and -63.5 ns with no overflow; rounds start at -124.7 and -49.4 ps (top_grt_11: -192.9 and -115.9); stopped in round 2 by EST-0104 when the new hold buffer removal ran after the trim's swaps without reading the parasitics again

@@ -161,9 +161,12 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # about 80 um east of the table's and the replay queue's key match, and the loop then crosses
 # that distance twice (u_ingress1.main_data[41] into u_ingress0.main_data[82], run top_route_8).
 # Set each of them at the centre of the cells that it drives, looking through buffers and
-# inverters, hold them there and place again, so that the loop crosses once and the request
-# inputs, which have half a cycle, carry the distance instead.
-set match_patterns {u_ingress*.main_data\[3[2-9]\]* u_ingress*.main_data\[4[01]\]* u_ingress*.main_data\[62\]* u_ingress*.format_error_q*}
+# inverters, hold them there, and place the logic that feeds only their data inputs again,
+# starting from the first placement (incremental), so that the loop crosses once and the request
+# inputs, which have half a cycle, carry the distance instead. A whole second placement around
+# the held registers set the top's west end otherwise, and its global route overflowed two
+# gcells beside the passing bus's west stage (a trial of this change).
+set match_patterns [list {u_ingress*.main_data\[3[2-9]\]*} {u_ingress*.main_data\[4[01]\]*} {u_ingress*.main_data\[62\]*} {u_ingress*.format_error_q*}]
 proc top_sink_centre {inst} {
   set seen [dict create [$inst getName] 1]
   set frontier [list $inst]
@@ -207,8 +210,10 @@ foreach inst [$block getInsts] {
 set match_regs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
+  # The database keeps the netlist's escapes before the brackets
+  set name [string map {\\ {}} [$inst getName]]
   foreach pattern $match_patterns {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $name]} {
       lappend match_regs $inst
       break
     }
@@ -225,6 +230,8 @@ foreach inst $match_regs {
   }
   lassign $centre x y sinks
   set old [$inst getBBox]
+  set old_x [$old xMin]
+  set old_y [$old yMin]
   set width [[$inst getMaster] getWidth]
   set x [expr {54 * round(($x - $width / 2.0) / 54.0)}]
   set y [expr {round($spine_bottom * $dbu) + $row_height * round(($y - $spine_bottom * $dbu) / $row_height)}]
@@ -244,9 +251,53 @@ foreach inst $match_regs {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts [format "place: %s from %.1f %.1f to %.1f %.1f, the centre of %d cells" [$inst getName] \
-    [expr {[$old xMin] / double($dbu)}] [expr {[$old yMin] / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
 }
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Take up the logic that feeds only a held register's data input (its load multiplexer), so that
+# the incremental placement sets it beside the register rather than leaving it at the pins
+proc top_cone {inst depth} {
+  set cone [dict create [$inst getName] $inst]
+  set frontier [list [$inst findITerm D]]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach input $frontier {
+      set net [$input getNet]
+      if {$net eq "NULL"} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [dict exists $cone [$driver getName]]} continue
+      set master [$driver getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$driver getPlacementStatus] ni {PLACED}} continue
+      set own 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $cone [[$iterm getInst] getName]]} { set own 0 }
+      }
+      if {!$own} continue
+      dict set cone [$driver getName] $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { lappend next $iterm }
+      }
+    }
+    set frontier $next
+  }
+  dict unset cone [$inst getName]
+  return [dict values $cone]
+}
+set freed 0
+foreach inst $match_regs {
+  foreach cell [top_cone $inst 4] {
+    $cell setPlacementStatus NONE
+    incr freed
+  }
+}
+puts "place: $freed cells feeding the held registers' data inputs placed again"
+if {!$freed} {
+  error "place: no cell feeds the held registers' data inputs alone"
+}
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Free the held registers for legalization
 foreach inst [$block getInsts] {

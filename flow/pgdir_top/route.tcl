@@ -116,8 +116,11 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   set last_wns $wns
   trim_hold_buffers $route_hold_margin
   # A swapped cell leaves the parasitics in a state that the resizer refuses (EST-0104): read
-  # them again
+  # them again, before the removal of spare hold buffers and after it
   route_read_estimate $route_spef
+  if {[remove_spare_hold_buffers $route_hold_margin $route_setup_margin]} {
+    route_read_estimate $route_spef
+  }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 200
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
   detailed_placement
@@ -142,6 +145,13 @@ trim_hold_buffers $route_hold_margin
 route_read_estimate $route_spef
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_passes 200
+# The sizing above may size a driver down: in top_grt_11 two BUFx2 placement buffers were left
+# driving 29 fF of wire each (net6691 over 108 um, net7845 over 72 um) at 322 and 288 ps of
+# slew on the global route, and 331 and 335 ps extracted, over the 320 ps limit. Repair slew
+# and capacitance once more before the hold repair; the few nets that this buffers are routed
+# by the incremental global route below.
+repair_design -slew_margin 30 -cap_margin 20
+route_read_estimate $route_spef
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_incremental_congestion.rpt

@@ -1,0 +1,70 @@
+Top route pass 9: the key-match loop, spare hold buffers and a late slew repair
+===============================================================================
+
+Starting point: the top of ``top_route_8`` with its stack and threshold-voltage ECO, signed
+off as ``top_signoff_10``: setup -101.6 ps at SS in func (246 endpoints, -7.5 ns), slew over
+320 ps at 6 pins, hold +2.1 ps, routing, DRC and LVS clean. The figures name their runs in
+``runs/runs.csv``.
+
+What the paths showed
+---------------------
+
+Three groups of the extracted ``top_route_8`` (``6_final`` with its SPEF, 278 endpoints
+within 60 ps of failing at SS):
+
+* The loop from the ingress registers through the transaction table's and the replay
+  queue's key match and the consume decision back into the ingress registers' enable
+  (``u_ingress1.main_data[41]`` into ``u_ingress0.main_data[82]``, -101.6 ps; 93 endpoints
+  into ``u_ingress0.main_data``, the skid clock gates' enables at -42 to -52 ps and the
+  replay queue's waiting keys at -34.1 ps). ``main_data[41]`` stood at x 216 um beside the
+  request pins and its first gate of the match at x 179 um: 166 ps on that arc, most of it
+  wire. The consume decision came back through a BUFx24 with 67 loads at x 218 um and
+  158 ps on the next arc. The loop crossed the 40 to 80 um between the pins and the match
+  twice.
+* Request inputs: ``req1_data[68]`` into ``u_ingress1.main_data[68]`` at -46.3 ps behind
+  seven hold buffers (about 330 ps at SS), with +138.1 ps of hold at FF on the same path and
+  +93.3 ps into ``skid_data[68]``. On the global route (``top_grt_11``) its hold was already
+  +108.7 ps: the buffers came from the tree stage's repair on placement estimates and from
+  the first route round, and no step took spare ones out; the trim only swapped buffers to
+  faster ones on paths that failed setup on the global route.
+* Slew: the six pins over 320 ps sit on two nets, each driven by a BUFx2 placement buffer
+  with 29 fF of wire (``net6691`` over 108 um, ``net7845`` over 72 um). The global route of
+  ``top_grt_11`` already read 322.2 and 287.7 ps at their loads: the settle round's setup
+  repair, which sizes cells after the round's slew repair, had left them so.
+
+Changes
+-------
+
+RTL (``pgdir_top_ingress``): the format check of the reserved bits and the opcode is made
+on the word being loaded and held in ``format_error_q`` beside ``main_data``; only the
+compare of the page's top bit with the half register, which software may write while a
+request waits, stays after the register. The ingress's outputs are the same in every cycle,
+and the bench runs pass with the same figures (2,000 lookups per 1,000 cycles, 11 cycles of
+idle latency). The 86 bits of ``main_data`` that only the format check read have no loads
+now, and synthesis drops them: 38,219 cells from synthesis against 38,736.
+
+Placement (``flow/pgdir_top/place.tcl``): after the first global placement, each of the 24
+ingress registers that the key match reads (ten key bits, the page's top bit and the held
+format check of each channel) is set at the centre of the cells that it drives, found
+through buffers and inverters, and held there. The 109 cells that feed only those registers'
+data inputs are taken up, and an incremental global placement places them again from the
+first placement. The key registers moved from x 175 to 219 um (18 of 20 east of 205 um) to
+x 196 to 198 um. A first
+trial placed the whole top again around the held registers; its west end came out otherwise
+and the global route overflowed two gcells beside the passing bus's west stage (x 7.4 to
+8.0 um), so the flow errors there and the trial was not carried on. An incremental
+placement with every cell still placed does nothing (GPL-0156), which a second trial showed.
+
+Route stage (``flow/pgdir_top/route.tcl``, ``hold_trim.tcl``): each round, after the trim,
+removes hold buffers on paths within the 50 ps setup margin where the hold slack through the
+buffer, less the buffer's own largest delay, stays at the 10 ps margin, reading the slack
+again after each removal; the round's hold repair follows. On the global route of
+``top_grt_11`` (a trial, not saved) it removed 17 of 91 such buffers and took
+``req1_data[68]`` into ``u_ingress1.main_data[68]`` from -3.9 to +69.7 ps, the worst hold
+staying at -1.1 ps. The settle round now repairs slew and capacitance once more after its
+setup sizing and before its hold repair.
+
+Results
+-------
+
+RESULTS
