@@ -1,5 +1,5 @@
-Top route pass 9: the key-match loop, spare hold buffers and a late slew repair
-===============================================================================
+Top route pass 9 (trial): the key-match loop, spare hold buffers and a late slew repair
+=======================================================================================
 
 Starting point: the top of ``top_route_8`` with its stack and threshold-voltage ECO, signed
 off as ``top_signoff_10``: setup -101.6 ps at SS in func (246 endpoints, -7.5 ns), slew over
@@ -67,4 +67,62 @@ setup sizing and before its hold repair.
 Results
 -------
 
-RESULTS
+Each stage's figures on SS, from the flow's own reports (``runs/runs.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``top_route_8``
+     - this trial
+   * - cells from synthesis
+     - 38,744 (``top_signoff_10`` counts 38,736)
+     - 38,219 (``top_synth_9``)
+   * - placement, setup on placement estimates, ideal clocks (ps)
+     - -14.0 (``top_place_17``)
+     - +1.4 (``top_place_20``)
+   * - clock stage after its repair (ps)
+     - -0.1 (``top_clock_9``)
+     - -28.1 (``top_clock_11``)
+   * - global route before repair (ps, ns)
+     - -235.3, -116.7 (``top_grt_11``)
+     - -132.8, -63.5, no overflow (``top_grt_13``)
+   * - start of route round 1 (ps)
+     - -192.9
+     - -124.7
+   * - start of route round 2 (ps)
+     - -115.9
+     - -49.4
+   * - global route after its rounds (ps, ns)
+     - -77.9, -9.0, hold -1.1 (``top_grt_11``)
+     - -66.6, -14.1, hold +1.8 (``top_grt_14``)
+
+The first run of the route stage (``top_grt_13``) stopped in its second round with EST-0104:
+the removal of spare hold buffers ran right after the trim's swaps, before the parasitics were
+read again, which the trim's own comment warns of. The removal now reads them before and after
+it; a test on ``top_grt_11``'s database with one swap ahead of it removed 16 buffers and the
+setup repair then ran. In ``top_grt_14`` the removal took out no buffer in round 1 and 5 of 161
+candidates in round 2. Round 3 started worse than round 2 (-74.0 against -49.4 ps), which ended
+the rounds; the settle round took it to -66.6 ps.
+
+On the global route the ingress key registers no longer start the worst paths. Those start at
+the replay queue's head register (``u_replay.head_q_valid`` at x 170.5 um, 537 endpoints into
+``u_replay.slot_key``, the skid clock gates' enables at -29 to -44 ps): the head's valid selects
+each match port's source, then the key match, the grants and the park decision write the
+waiting keys. On the worst path (``head_q_valid`` into ``u_replay.slot_key[186]``, -66.6 ps) the
+launch clock arrives at 481.5 ps and the capture clock at 388.9 ps at SS, so 64 ps of the miss is
+skew after the 28.4 ps of common-path credit. That path is no loop, so the routed top's clock cell
+swaps may take part of it back; the same placement of the head register beside the match would
+take the rest.
+
+Status
+------
+
+This pass is a trial. The sign-off of record stays ``top_signoff_10`` on ``top_route_8``, and the
+committed flow builds that top. The trial's RTL and flow are commits c0a4986 and 3839e1f on
+the branch ``loop-place``; its detailed route had started when this record was written, and no
+ECO, extraction or sign-off had run on it. Whether it ends better than ``top_route_8`` after
+the ECO (the extracted top of ``top_route_8`` read 64.6 ps worse than its global route before
+its ECO) is not known. The next steps it points to are the same placement for the replay
+head's registers and ``u_table.head_blocked``, and a look at why the head register is clocked
+93 ps after the waiting keys.

@@ -143,3 +143,4 @@ top_place_19,3_place,1.5,0.0,-10.2,,,5899.3,as top_place_18 but the second place
 top_place_20,3_place,1.4,0.0,-9.9,,,5899.0,as top_place_19 with the 109 cells that feed only the held registers' data inputs taken up before the incremental placement
 top_clock_11,4_cts,-28.1,-48.4,5.8,,,6376.8,clock stage of top_place_20: root means 349.0 and 337.8 ps (no delay buffer); one delay buffer to the slices (registers 370.5 against 371.5 ps at SS); 15 ahead of the ring_clk tree; shift session 124 hold buffers
 top_grt_13,5_1_grt,,,,0,,,global route of top_clock_11: before repair -132.8 ps and -63.5 ns with no overflow; rounds start at -124.7 and -49.4 ps (top_grt_11: -192.9 and -115.9); stopped in round 2 by EST-0104 when the new hold buffer removal ran after the trim's swaps without reading the parasitics again
+top_grt_14,5_1_grt,-66.6,-14117.3,1.8,0,,6583.3,global route of top_clock_11 with the removal read after fresh parasitics: rounds start at -124.7 -49.4 and -74.0 ps (round 3 ends the rounds); spare hold buffers removed 0 in round 1 and 5 of 161 in round 2; settle -74.0 to -66.6 ps (top_grt_11: -77.9 ps and -9.0 ns); the worst paths now start at u_replay.head_q_valid (537 endpoints into u_replay.slot_key) and no longer at the ingress key registers; 47290 cells
