@@ -265,7 +265,7 @@ Flat timing per instance
 ``scripts/flat_timing.sh`` times both levels flat, with the top's netlist and SPEF and each
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
-to slice, slice to top, or inside the top. The top routed by run ``top_route_8`` was timed
+to slice, slice to top, or inside the top. The top routed by run ``top_route_9`` was timed
 with the base slice (``slice_signoff_8``) and with the changed slice (``slice_eco_3``).
 
 .. list-table:: Base design, worst slack per instance (ps)
@@ -278,35 +278,35 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +171.2 (top to slice)
+     - +166.4 (top to slice)
      - +7.3 (inside)
-     - +39.2 (inside)
+     - +39.3 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_ne``
-     - +122.5 (top to slice)
+     - +94.6 (slice to top)
      - +7.3 (inside)
-     - +39.6 (inside)
+     - +37.9 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_sw``
-     - +158.5 (top to slice)
+     - +159.9 (top to slice)
      - +7.3 (inside)
-     - +39.2 (inside)
+     - +39.3 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_se``
-     - +133.5 (top to slice)
+     - +129.9 (top to slice)
      - +7.3 (inside)
-     - +39.6 (inside)
+     - +39.4 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - top
-     - -101.6
-     - +2.1
-     - +23.0
-     - +27.1
-     - +7.1
+     - -14.6
+     - +1.9
+     - +22.6
+     - +28.1
+     - +5.1
 
 .. list-table:: Changed design, worst slack per instance (ps)
    :header-rows: 1
@@ -324,11 +324,11 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_ne``
-     - +125.7 (top to slice)
+     - +98.1 (slice to top)
      - +4.9 (inside)
-     - +35.8 (inside)
+     - +35.7 (inside)
      - +43.5 (inside)
-     - +14.6 (slice to top)
+     - +15.5 (inside)
    * - ``u_slice_sw``
      - +142.9 (inside)
      - +4.9 (inside)
@@ -336,27 +336,27 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_se``
-     - +136.7 (top to slice)
+     - +133.1 (top to slice)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
      - +15.5 (inside)
    * - top
-     - -101.6
-     - +2.1
-     - +23.0
-     - +27.1
-     - +7.1
+     - -14.6
+     - +1.9
+     - +22.6
+     - +28.1
+     - +5.1
 
 Hold is met at every instance in both designs, modes and corners. Setup fails inside the top
-only, on ``u_ingress1.main_data[41]`` into ``u_ingress0.main_data[82]``. Every slice instance
-meets setup by more than 120 ps.
+only, on ``u_replay.head_q_valid`` into ``u_replay.slot_key[186]``. Every slice instance
+meets setup by more than 90 ps.
 
 The script also measures the clock at the boundary: the mean arrival at the top's registers
 on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
-In the base design the four slices read -1.8 to +7.1 ps against their registers and +2.9 to
-+11.8 ps against their pins at SS, and -2.7 to +5.3 ps and -1.3 to +6.7 ps at FF; the changed
-design reads -2.1 to +7.0 ps and +1.0 to +10.2 ps at SS. All are within the limit.
+In the base design the four slices read +3.9 to +12.1 ps against their registers and +8.6 to
++16.7 ps against their pins at SS, and +1.7 to +7.1 ps and +3.0 to +8.4 ps at FF; the changed
+design reads +3.7 to +12.3 ps and +6.9 to +15.3 ps at SS. All are within the limit.
 
 The ECO and its spares
 ----------------------
@@ -459,37 +459,40 @@ databases with their extracted parasitics and the derates of the constraints:
      - +258.9
      - +131.4
      - +24.3
-   * - top, ``top_route_8``
-     - +476.2
-     - -11.8 (``u_replay.u_bank1`` write enable)
-     - +135.5
-     - +10.6
+   * - top, ``top_route_9``
+     - +515.4
+     - -3.5 (``u_replay.u_bank1`` write data)
+     - +153.0
+     - +13.5
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
 workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
-the top of ``top_route_8`` reads 184.6 mW in all (run ``top_signoff_10``).
+the top of ``top_route_9`` reads 184.7 mW in all (run ``top_signoff_11``).
 
 Open items
 ----------
 
 The top is not signed off, in either design. Its open items, each with its figure, are the
-rows of ``signoff/pending`` (runs ``top_signoff_10`` and ``top_eco_signoff_6``):
+rows of ``signoff/pending`` (runs ``top_signoff_11`` and ``top_eco_signoff_7``):
 
-* Setup -101.6 ps at SS in func, 246 of 14,678 endpoints and -7.5 ns in all, after the
-  routed top's ECO: paths from the ingress registers through the transaction table's key
-  match and the consume decision back into the other ingress register's enable, about
-  1,000 ps of logic and wire at SS. Hold is met in both modes at every corner.
-* Slew over 320 ps at 6 pins at SS, worst 335 ps, at loads of placement buffers that drive
-  long wires. The ECO on the routed top swaps cells for twins of one layout only and cannot
-  size them.
+* Setup -14.6 ps at SS in func, 57 of 14,510 endpoints and -0.36 ns in all, after the
+  routed top's ECO: paths from the replay queue's head register through the match ports'
+  source select, the key match and the park decision into the waiting keys. Hold is met in
+  both modes at every corner.
+* Slew over 320 ps at 2 pins at SS, worst 452.9 ps, and at one of them at TT and FF, at
+  loads of BUFx2 placement buffers that drive about 100 um of wire. The ECO on the routed
+  top swaps cells for twins of one layout only and cannot size them.
+* Routing: one M4 end-of-line spacing between two signal nets near the west pins
+  (``u_pass_bus.stage_west_data[452]`` and ``net14915`` at x 12.43 um, y 150.78 um), which
+  the detailed route left and no ECO here can move. LVS is clean.
 * The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
   stitched through; the sign-off command cannot describe inserted scan on a hardened
   block's pins (``tool:`` rows). The scan shift simulation stands in for them.
-* Flat timing: setup inside the top, -101.6 ps in both designs.
+* Flat timing: setup inside the top, -14.6 ps in both designs.
 
-Routing, DRC and LVS of the top are clean in both designs. The routed top's ECO removed 13
-of the grid's 8,486 M2-to-M7 stacks where the detailed route had left signal wires against
-them; the static drop is 1.47% of the 1.5% limit with them removed.
+LVS of the top is clean in both designs, and DRC fails at the same place (M4.S.2). The routed top's ECO removed 12 of
+the grid's M2-to-M7 stacks where the detailed route had left signal wires against them; the
+static drop is 1.37% of the 1.5% limit with them removed.
 
 The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
 those of this open layout, and the top's sign-off configurations name them under

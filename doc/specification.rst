@@ -857,7 +857,7 @@ the die, with a VDD strap of M8 and of M9 on its centre lines.
        and not fourteen. The narrower stacks raised the worst drop to 10.4 mV (1.49%, run
        ``top_signoff_6``); the figures below are from the seven-cut stacks. Where the
        detailed route leaves a signal shape against a stack, an ECO on the routed top
-       removes that stack (13 of 8,486 in run ``top_route_8``), and the rail is fed by its
+       removes that stack (13 of 8,486 in run ``top_route_8``, 12 in ``top_route_9``), and the rail is fed by its
        other stacks.
    * - M7 straps
      - 0.544 um
@@ -984,7 +984,8 @@ flops and clock gates in place. Hold is timed at SS and FF with 8 ps uncertainty
      - 24,000 estimated, 8,798 from synthesis (section Unit sizes), 48,000 at most
      - slice
    * - cells
-     - 16,000 estimated, 38,736 from synthesis (section Unit sizes), 32,000 at most
+     - 16,000 estimated, 38,736 from synthesis (section Unit sizes), 38,219 after the
+       format check moved (run ``top_synth_9``), 32,000 at most
      - top
    * - utilization
      - 52% at the first floorplan
@@ -1344,3 +1345,12 @@ coverage at both levels. After the freeze, an RTL change needs a reason from a s
 report, a review finding or a failing test, and its commit names that reason. The late
 change of the victim rule is made as an ECO on the routed slice and leaves the frozen RTL
 as it is.
+
+One change followed the freeze. The sign-off of the top (run ``top_signoff_10``) failed
+setup at -101.6 ps on the loop from the ingress register through the transaction table's key
+match and consume decision back into the ingress register's enable. The ingress now makes the
+format check of the reserved bits and the opcode on the word being loaded, and holds it in a
+register beside ``main_data`` (commit c0a4986, record "Top route pass 9"). Only the compare of
+the page's top bit with the half register stays after the register. The ingress's outputs are
+unchanged in every cycle, and the 86 bits of ``main_data`` that only the check read are gone
+from the netlist.

@@ -112,17 +112,111 @@ each match port's source, then the key match, the grants and the park decision w
 waiting keys. On the worst path (``head_q_valid`` into ``u_replay.slot_key[186]``, -66.6 ps) the
 launch clock arrives at 481.5 ps and the capture clock at 388.9 ps at SS, so 64 ps of the miss is
 skew after the 28.4 ps of common-path credit. That path is no loop, so the routed top's clock cell
-swaps may take part of it back; the same placement of the head register beside the match would
-take the rest.
+swaps could take part of it back, and they did.
+
+Detailed route and ECO
+----------------------
+
+The detailed route (``top_route_9``) ran its eight bounded iterations at 32,961, 9,871, 9,155,
+837, 169, 51, 23 and 16 violations (``top_route_8``: 31,270 at the first and 13 at the last), in
+38 minutes at 12 threads and 22.2 GB. The stack ECO removed 12 stacks at 12 markers, all M3
+shapes of signal nets against VDD or VSS. It left four markers that are one place: an M4
+end-of-line spacing between ``u_pass_bus.stage_west_data[452]`` and ``net14915`` at x 12.42 um,
+y 150.77 um, beside the first VSS strap's stacks near the west pins. No step here can move a
+signal wire on the routed top, so this place stays a router violation.
+
+The extracted top read -62.1 ps before the ECO (833 register data pins, -19.5 ns;
+``top_route_8``: -142.5 ps). The data cells' swaps took it to -30.4 ps, and 42 of 67 clock cell
+swaps for skew took it to -14.6 ps (35 register data pins, -0.36 ns), with hold at +1.9 ps
+(``top_repair_16``). No clock cell was swapped for the port registers, which lay within
+46.6 ps of the mean. Seven pins were over the slew limit before the ECO and two after it.
+
+Sign-off
+--------
+
+Whole runs of both designs on this top (``top_signoff_11`` and ``top_eco_signoff_7``,
+recorded with ``--record`` in the branch's ``runs/signoff.csv``), with the pending rows for
+setup, slew and routing written from the figures above::
+
+  SIGNOFF FAIL pgdir_top (not signed off): 23 passed; failed: drc, levels; open: equiv, rtl, routing, slack, electrical; not applicable: frozen, antenna, faults, record
+  SIGNOFF FAIL pgdir_top-eco (not signed off): 24 passed; failed: drc; open: equiv, rtl, routing, slack, electrical; not applicable: frozen, antenna, faults, record
+
+* drc: ``M4.S.2`` (minimum M4 spacing, 40 nm) at two points at x 12.42 and 12.45 um, y 150.78 um:
+  the same place as the routing violation, which had no pending row of its own at drc.
+* levels: the slice's recorded verdict (``slice_signoff_8``) is older than
+  ``rtl/pgdir_top_ingress.v``, a file that the slice's configuration also reads, so the slice
+  needs a whole run again before the top's levels check passes. The slice itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_signoff_10`` (``top_route_8``)
+     - ``top_signoff_11`` (``top_route_9``)
+   * - setup at SS, func (ps)
+     - -101.6
+     - -14.6
+   * - failing endpoints, total (ns)
+     - 246, -7.5
+     - 57, -0.36
+   * - hold (ps)
+     - +2.1
+     - +1.9
+   * - router violations
+     - 0
+     - 4 markers at one place (M4 end-of-line spacing, two signal nets)
+   * - DRC in the 125 sampled windows
+     - 0
+     - 2 (M4.S.2 at that place)
+   * - LVS
+     - clean
+     - clean
+   * - slew over 320 ps (pins, worst ps)
+     - 6 at SS, 335
+     - 2 at SS, 452.9; 1 at TT and FF
+   * - port registers from the mean at SS (ps)
+     - 46.5
+     - 33.3
+   * - mean register clock latency at SS (ps)
+     - 423.1
+     - 446.4
+   * - static drop (%)
+     - 1.47 (VSS)
+     - 1.37 (VSS; VDD 1.11)
+   * - power (mW)
+     - 184.6
+     - 184.7
+   * - cells from synthesis (sign-off's count)
+     - 38,736
+     - 38,211
+   * - mutants, coverage
+     - 27 of 30, 19 of 20; pass
+     - 27 of 30, 19 of 20; pass
+
+Flat timing of both designs (``scripts/flat_timing.sh``) meets hold at every instance in both
+modes at SS and FF and keeps the boundary clock at +3.7 to +12.3 ps from the slices'
+registers at SS, and fails setup only inside the top, at -14.6 ps. The scan shift simulation
+passes its 48 segments on the final netlists of both designs. The array paths of the top
+read +515.4 ps (read setup), -3.5 ps (write setup, ``u_replay.u_bank1`` write data), +153.0 ps
+(read hold) and +13.5 ps (write hold).
 
 Status
 ------
 
-This pass is a trial. The sign-off of record stays ``top_signoff_10`` on ``top_route_8``, and the
-committed flow builds that top. The trial's RTL and flow are commits c0a4986 and 3839e1f on
-the branch ``loop-place``; its detailed route had started when this record was written, and no
-ECO, extraction or sign-off had run on it. Whether it ends better than ``top_route_8`` after
-the ECO (the extracted top of ``top_route_8`` read 64.6 ps worse than its global route before
-its ECO) is not known. The next steps it points to are the same placement for the replay
-head's registers and ``u_table.head_blocked``, and a look at why the head register is clocked
-93 ps after the waiting keys.
+This pass is not merged. Against ``top_route_8`` it takes 87 ps off the setup miss and 95%
+off its total, and it improves the port skew and the static drop. It also adds one M4 spacing
+violation between two signal nets, which the routing and drc checks see, and one slew pin of
+452.9 ps. With the slice's verdict out of date, both whole runs end FAIL, not OPEN. The
+committed flow and the sign-off of record stay those of ``top_route_8`` (``top_signoff_10``).
+
+Before the merge:
+
+* Run the slice's whole sign-off again, in both designs.
+* Give the spacing violation a pending row at drc.
+* Run both top sign-offs again, about 40 minutes for all.
+
+Clearing the violation needs a new detailed route, or a route keep-out beside the first VSS
+strap's stacks at x 12.15 um, where ``top_route_7`` also left a signal short. The RTL, flow,
+records and hand-off views of this pass are on the branch ``loop-place`` (last commit
+LASTCOMMIT).
+

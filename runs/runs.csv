@@ -144,3 +144,7 @@ top_place_20,3_place,1.4,0.0,-9.9,,,5899.0,as top_place_19 with the 109 cells th
 top_clock_11,4_cts,-28.1,-48.4,5.8,,,6376.8,clock stage of top_place_20: root means 349.0 and 337.8 ps (no delay buffer); one delay buffer to the slices (registers 370.5 against 371.5 ps at SS); 15 ahead of the ring_clk tree; shift session 124 hold buffers
 top_grt_13,5_1_grt,,,,0,,,global route of top_clock_11: before repair -132.8 ps and -63.5 ns with no overflow; rounds start at -124.7 and -49.4 ps (top_grt_11: -192.9 and -115.9); stopped in round 2 by EST-0104 when the new hold buffer removal ran after the trim's swaps without reading the parasitics again
 top_grt_14,5_1_grt,-66.6,-14117.3,1.8,0,,6583.3,global route of top_clock_11 with the removal read after fresh parasitics: rounds start at -124.7 -49.4 and -74.0 ps (round 3 ends the rounds); spare hold buffers removed 0 in round 1 and 5 of 161 in round 2; settle -74.0 to -66.6 ps (top_grt_11: -77.9 ps and -9.0 ns); the worst paths now start at u_replay.head_q_valid (537 endpoints into u_replay.slot_key) and no longer at the ingress key registers; 47290 cells
+top_route_9,5_route,,,,,16,,detailed route of top_grt_14 bounded at iterations 0 to 7 (32961 9871 9155 837 169 51 23 16 violations); 38 minutes at 12 threads; peak 22.2 GB; 12 are M3 shapes against VDD or VSS at grid stacks and 4 are one M4 end-of-line spacing between u_pass_bus.stage_west_data[452] and net14915 at x 12.42 um y 150.77 um
+top_repair_16,5_3_repaired,-14.6,-361.2,1.9,,,,stack ECO and threshold-voltage ECO of the flow of commit 3839e1f on the extracted top_route_9: 12 of the M2-to-M7 stacks removed and 4 markers left (the M4 end-of-line spacing between two signal nets); extracted setup -62.1 ps (833 register data pins; -19.5 ns) before; -30.4 ps after the data cells' swaps; 42 of 67 clock cell swaps kept for skew; 545 swaps; slew 7 pins over before and 2 after
+top_signoff_11,6_final,-14.6,-361,1.9,,2,6529.3,whole signoff run of the top of top_route_9 with its stack and threshold-voltage ECO (top_repair_16; recorded on branch loop-place): SIGNOFF FAIL pgdir_top 23 passed; failed drc (M4.S.2 at x 12.42 and 12.45 um y 150.78 um) and levels (the slice's verdict older than rtl/pgdir_top_ingress.v); open equiv rtl routing slack electrical; lvs ir clocks pass; drop 1.37% (VSS); port registers 33.3 ps from the mean at SS; slew 2 pins at SS (worst 452.9 ps) and 1 at TT and FF; register latency 446.4 ps; power 184.7 mW
+top_eco_signoff_7,6_final,-14.6,-361,1.9,,2,,whole run of pgdir_top-eco on the top of top_route_9 with the slice of slice_eco_3 (recorded on branch loop-place): SIGNOFF FAIL pgdir_top-eco 24 passed; failed drc (the same place); open equiv rtl routing slack electrical

@@ -84,17 +84,17 @@ which was seen on ``build/pgdir_slice/3_place.odb``.
      - ``build/pgdir_slice/4_cts.odb``
      - clock tree and hold repair
    * - ``pgdir_top_3_place_units.png``
-     - ``build/pgdir_top/3_place.odb`` (placed at 14:24)
+     - ``build/pgdir_top/3_place.odb`` (``top_place_20``)
      - placement, before the clock tree
    * - ``pgdir_top_4_cts_units.png``
-     - ``build/pgdir_top/4_cts.odb`` (``top_clock_9``, from that placement)
+     - ``build/pgdir_top/4_cts.odb`` (``top_clock_11``, from that placement)
      - clock tree, trunk and hold repair
    * - ``pgdir_slice_groute_congestion.png``
      - ``build/pgdir_slice/5_route.odb``
      - global routes of the routing stage's last incremental route, which the routed
        database keeps
    * - ``pgdir_top_groute_congestion.png``
-     - ``build/pgdir_top/5_1_grt.odb`` (``top_grt_11``)
+     - ``build/pgdir_top/5_1_grt.odb`` (``top_grt_14``)
      - global routes of the routing stage's settle round
 
 Colours of the slice pictures, with the cells of each unit at placement:
@@ -130,7 +130,7 @@ Colours of the slice pictures, with the cells of each unit at placement:
      - yellow
      - 321
 
-Colours of the top pictures:
+Colours of the top pictures, with the cells of each unit at placement (``top_place_20``):
 
 .. list-table::
    :header-rows: 1
@@ -140,37 +140,37 @@ Colours of the top pictures:
      - Cells at 3_place
    * - ingress
      - green
-     - 1,298
+     - 1,054
    * - transaction table, with its two arrays
      - red
-     - 6,683
+     - 7,256
    * - replay queue, with its two arrays
      - magenta
-     - 4,310
+     - 3,974
    * - dispatch and the slice reset flops
      - cyan
-     - 4,339
+     - 4,404
    * - back-invalidation
      - orange
-     - 10,943
+     - 10,414
    * - completion
      - blue
-     - 6,015
+     - 6,037
    * - passing bus
      - yellow
-     - 4,989
+     - 5,332
    * - ring stop
      - pink
-     - 1,405
+     - 1,397
    * - register node and chain registers
      - lime
-     - 548
+     - 564
    * - clock tree and trunk buffers
      - light blue
-     - 9 (709 at 4_cts)
+     - 8 (860 at 4_cts)
    * - scan lockup latches
      - brown
-     - 50
+     - 48
    * - other
      - grey
      - 86
@@ -214,11 +214,10 @@ the western bay, 120 in the eastern bay and 45 in the band along the spine edge.
 Not done
 --------
 
-The top's congestion picture was made later, from the global route of route pass 8
-(``top_grt_11``), whose report shows no overflow (M4 the fullest layer at 55.9%). The map
-draws the slices as full, since the top routes over them on M7 only, and reads 184,116
-bins with none over 100%. The placement pictures of the top are of the 14:24 placement,
-which route pass 8 still uses.
+The top's pictures were made again for route pass 9: the placement of ``top_place_20``, its
+clock stage ``top_clock_11`` and the global route of ``top_grt_14``, whose first global route
+shows no overflow (M4 the fullest layer at 59.2%). The map draws the slices as full, since
+the top routes over them on M7 only, and reads 184,116 bins with none over 100%.
 
 The cell counts of the pictures are not those of the tables. The pictures include the
 buffers, hold buffers and spare cells of the flow, and the tracing of unnamed cells can

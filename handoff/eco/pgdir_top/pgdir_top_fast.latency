@@ -1,1 +1,1 @@
-263.3
+255.2

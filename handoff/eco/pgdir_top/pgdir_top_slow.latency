@@ -1,1 +1,1 @@
-387.1
+375.2

@@ -1,1 +1,1 @@
-308.4
+298.6

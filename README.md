@@ -8,7 +8,7 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_8`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_9`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
@@ -24,20 +24,24 @@ Not signed off as a whole. Both slice designs sign off, and the top does not.
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
   the ECO is described in `runs/slice_eco.rst`).
-* Top: the whole run of the build of route pass 8 (runs `top_route_8` and `top_signoff_10`,
-  recorded) ends `SIGNOFF OPEN pgdir_top: 26 passed`, open in setup, slew and the two netlist
-  comparisons; each miss stands in `signoff/pending` with its figure. Routing, DRC and LVS
-  are clean, hold is met in both modes at every corner, and the static drop and the clock
-  checks pass. The changed top (`pgdir_top-eco`, run `top_eco_signoff_6`) ends
-  `SIGNOFF OPEN pgdir_top-eco: 26 passed` with the same open items. The record of the
-  eighth route pass (`runs/pgdir_top_route_8.rst`) gives the changes and their figures.
+* Top: the whole run of the build of route pass 9 (runs `top_route_9` and `top_signoff_11`,
+  recorded) ends `SIGNOFF FAIL pgdir_top: 23 passed` (drc at the routing violation's place, and levels until the slice is signed off again), open in setup (-14.6 ps at SS, 57 endpoints), slew (2 pins),
+  routing (one M4 end-of-line spacing between two signal nets) and the two netlist
+  comparisons; each miss stands in `signoff/pending` with its figure. LVS is clean, hold is
+  met in both modes at every corner, and the static drop and the clock checks pass. The
+  changed top (`pgdir_top-eco`, run `top_eco_signoff_7`) ends `SIGNOFF FAIL pgdir_top-eco: 24 passed` (drc) with the same
+  open items. The record of the ninth route pass (`runs/pgdir_top_route_9.rst`) gives the
+  changes and their figures. Route pass 8 (`top_signoff_10`, commit a9f36f5) had clean
+  routing and -101.6 ps of setup; pass 9 trades one routing violation for 87 ps of setup.
 * Flat timing of both levels (`scripts/flat_timing.sh`) meets hold at SS and FF in both
   modes for every instance of both designs, keeps the boundary clock within 30 ps at all
-  four slices, and fails setup inside the top only (-101.6 ps in both designs). The scan
+  four slices, and fails setup inside the top only (-14.6 ps in both designs). The scan
   shift simulation passes on the final netlists of both designs (48 segments each).
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
-change after it names the report, review finding or failing test that calls for it.
+change after it names the report, review finding or failing test that calls for it; one
+has: the ingress's format check, held beside its input register since commit c0a4986 for
+the setup miss of `top_signoff_10`.
 
 ## Targets and results
 
@@ -46,11 +50,10 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build made by `make top-gds top-views top-eco`: its stages up to the detailed route with the
-flow of commit 4a24119 (run `top_route_8`), and its ECO stage and later with the flow of
-commit c703a8e, which the top's flow files still match. A clean checkout of commit ed01219
-with an empty build folder rebuilt that top byte for byte in its final DEF, netlist and
-hand-off views (run `top_repro_1`, `runs/pgdir_top_route_8.rst`).
+build made by `make top-gds top-views top-eco` with the RTL and flow of commit 46c9f62
+(run `top_route_9`), which the top's RTL and flow files still match. That top has not been
+rebuilt from a clean checkout; the top of route pass 8 was, byte for byte (run
+`top_repro_1`, `runs/pgdir_top_route_8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -139,22 +142,25 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* Top setup, -101.6 ps at SS after the ECO on the routed top (`top_signoff_10`). The worst
-  paths run from the ingress registers through the transaction table's key match and the
-  consume decision back into the other ingress register's enable, about 1,000 ps of logic and
-  wire at SS, with about 130 ps of wire delay on each of two high-fanout nets. Swapping cells for
-  faster twins and the clock cells for skew took it from -142.5 ps; the rest needs shorter
-  paths, from placement or from the RTL. The repair rounds at global route do not converge
-  either: a round's buffers, judged on placement estimates, read worse on the next global
-  route, and the extracted top reads a few percent slower again.
+* Top setup, -14.6 ps at SS after the ECO on the routed top (`top_signoff_11`), 57
+  endpoints. The worst paths run from the replay queue's head register through the match
+  ports' source select, the key match and the park decision into the waiting keys; on the
+  global route the head register was clocked 93 ps after the waiting keys. Placing the head
+  registers beside the match, as route pass 9 did for the ingress key registers, is the next
+  step (`runs/pgdir_top_route_9.rst`). The repair rounds at global route do not converge
+  either: round 3 started at -74.0 ps after round 2 started at -49.4 ps.
 * Changes on the routed top that size or add cells need the router again, which crashed or
   started over with a million violations in earlier passes, and a detailed route rips up
   every net. The ECO stage therefore only swaps cells for twins of one layout and removes
-  grid stacks. The 6 slew misses at SS need stronger drivers of another size.
-* The detailed route is bounded at eight iterations, since its ninth grew past 46 GB. Its
-  last violations lie against the grid's M2-to-M7 stacks, which the ECO removes (13 of 8,486
-  on `top_route_8`). On `top_route_7` one was an M2 short between two signal nets, which no
-  stack removal clears; a new route of the top may leave such a short again.
+  grid stacks. The 2 slew misses (worst 452.9 ps at SS, and over the limit at TT and FF at
+  one pin) are loads of BUFx2 placement buffers driving about 100 um of wire; the settle
+  round's late slew repair, which reads placement estimates, did not size them.
+* Routing: the detailed route of `top_route_9` left one M4 end-of-line spacing between two
+  signal nets near the west pins, which no stack removal clears (`pgdir_top:routing`). The
+  route is bounded at eight iterations, since its ninth grew past 46 GB. Its other last
+  violations lay against the grid's M2-to-M7 stacks, which the ECO removes (12 on
+  `top_route_9`, 13 on `top_route_8`). `top_route_7` had left an M2 short between two signal
+  nets in the same area; a new route of the top may leave such a place again.
 * The top's static drop is 1.47% of the 1.5% limit; any change to the grid must be checked
   against it.
 * The top's registers are clocked at 423 ps at SS by the sign-off's measure, against the aim
