@@ -217,6 +217,6 @@ Before the merge:
 
 Clearing the violation needs a new detailed route, or a route keep-out beside the first VSS
 strap's stacks at x 12.15 um, where ``top_route_7`` also left a signal short. The RTL, flow,
-records and hand-off views of this pass are on the branch ``loop-place`` (last commit
-LASTCOMMIT).
+records and hand-off views of this pass are on the branch ``loop-place`` (commits c0a4986 to
+df9384a).
 
