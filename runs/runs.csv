@@ -148,3 +148,4 @@ top_route_9,5_route,,,,,16,,detailed route of top_grt_14 bounded at iterations 0
 top_repair_16,5_3_repaired,-14.6,-361.2,1.9,,,,stack ECO and threshold-voltage ECO of the flow of commit 3839e1f on the extracted top_route_9: 12 of the M2-to-M7 stacks removed and 4 markers left (the M4 end-of-line spacing between two signal nets); extracted setup -62.1 ps (833 register data pins; -19.5 ns) before; -30.4 ps after the data cells' swaps; 42 of 67 clock cell swaps kept for skew; 545 swaps; slew 7 pins over before and 2 after
 top_signoff_11,6_final,-14.6,-361,1.9,,2,6529.3,whole signoff run of the top of top_route_9 with its stack and threshold-voltage ECO (top_repair_16; recorded on branch loop-place): SIGNOFF FAIL pgdir_top 23 passed; failed drc (M4.S.2 at x 12.42 and 12.45 um y 150.78 um) and levels (the slice's verdict older than rtl/pgdir_top_ingress.v); open equiv rtl routing slack electrical; lvs ir clocks pass; drop 1.37% (VSS); port registers 33.3 ps from the mean at SS; slew 2 pins at SS (worst 452.9 ps) and 1 at TT and FF; register latency 446.4 ps; power 184.7 mW
 top_eco_signoff_7,6_final,-14.6,-361,1.9,,2,,whole run of pgdir_top-eco on the top of top_route_9 with the slice of slice_eco_3 (recorded on branch loop-place): SIGNOFF FAIL pgdir_top-eco 24 passed; failed drc (the same place); open equiv rtl routing slack electrical
+slice_signoff_9,6_final,,,,,,,whole signoff run of the base slice on branch loop-place (recorded there) after rtl/pgdir_top_ingress.v changed: SIGNOFF PASS pgdir_slice 29 passed; the slice's layout is that of slice_signoff_8
