@@ -222,15 +222,19 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
 # ECO on the routed database: the grid stacks that the router left signal wires against are
-# removed, then cells on setup-violating paths swapped for faster twins of one layout, timed on
-# the routed top's extracted wires; nothing is routed again
+# removed, the listed wire edits move line ends that the router left too close, then cells on
+# setup-violating paths are swapped for faster twins of one layout, timed on the routed top's
+# extracted wires; nothing is routed again
 $(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP)/reports/5_2_route_drc.rpt $(TOP_BASE) flow/pgdir_top/stack_eco.tcl \
+	  flow/pgdir_top/wire_eco.py flow/pgdir_top/wire_edits.txt \
 	  flow/pgdir_top/extract.tcl flow/pgdir_top/repair_route.tcl flow/pgdir_top/apply_swaps.tcl $(SLICE_TIMING)
 
 $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
-	@echo "make: stack and threshold-voltage ECO on the routed pgdir_top"
+	@echo "make: stack, wire and threshold-voltage ECO on the routed pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/stack_eco.tcl > $(TOP)/5_2_stacks.log 2>&1 || (tail -20 $(TOP)/5_2_stacks.log; exit 1)
+	openroad -python -no_init -exit flow/pgdir_top/wire_eco.py flow/pgdir_top/wire_edits.txt $(TOP)/5_2_stacks.odb \
+	  $(TOP)/5_2_wires.odb $(TOP)/reports/5_2_wires.txt > $(TOP)/5_2_wires.log 2>&1 || (tail -20 $(TOP)/5_2_wires.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/extract.tcl > $(TOP)/5_3_extract.log 2>&1 || (tail -20 $(TOP)/5_3_extract.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/apply_swaps.tcl > $(TOP)/5_3_apply.log 2>&1 || (tail -20 $(TOP)/5_3_apply.log; exit 1)
