@@ -19,6 +19,10 @@ odb.read_db(db, in_path)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 D = odb.dbWireDecoder
+# Wire entry opcodes, as the database stores them
+WOP_MASK = 0x1F
+WOP_OPERAND = 11
+WOP_RECT = 14
 
 
 def decode(wire):
@@ -47,12 +51,14 @@ def decode(wire):
         elif op == D.TECH_VIA:
             ops.append(("tech_via", dec.getTechVia().getName()))
         elif op == D.RECT:
-            # The decoder gives no rectangle operands through this interface: read the shape
-            # that the opcode makes and keep it relative to the path's last point
-            shape = odb.dbShape()
-            wire.getShape(dec.getJunctionId(), shape)
-            box = shape.getBox()
-            ops.append(("rect", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            # The decoder gives no rectangle operands through this interface: read them from the
+            # wire's own entries, the rectangle opcode and its three operands that follow it,
+            # each an offset from the path's last point
+            index = dec.getJunctionId()
+            codes = [wire.getOpcode(index + k) & WOP_MASK for k in range(4)]
+            if codes != [WOP_RECT, WOP_OPERAND, WOP_OPERAND, WOP_OPERAND]:
+                raise SystemExit(f"wire eco: {wire.getNet().getName()}: entries {codes} at a rectangle")
+            ops.append(("rect",) + tuple(wire.getData(index + k) for k in range(4)))
         elif op == D.ITERM:
             iterm = dec.getITerm()
             ops.append(("iterm", iterm.getInst().getName(), iterm.getMTerm().getName()))
@@ -71,7 +77,6 @@ def encode(wire, ops):
     tech = db.getTech()
     enc = odb.dbWireEncoder()
     enc.begin(wire)
-    last = None
     i = 0
     while i < len(ops):
         item = ops[i]
@@ -91,16 +96,14 @@ def encode(wire, ops):
             enc.newPath(item[1], item[3])
         elif kind == "point":
             enc.addPoint(item[1], item[2])
-            last = item[1:3]
         elif kind == "point_ext":
             enc.addPoint(item[1], item[2], item[3])
-            last = item[1:3]
         elif kind == "via":
             enc.addVia(block.findVia(item[1]))
         elif kind == "tech_via":
             enc.addTechVia(tech.findVia(item[1]))
         elif kind == "rect":
-            enc.addRect(item[1] - last[0], item[2] - last[1], item[3] - last[0], item[4] - last[1])
+            enc.addRect(item[1], item[2], item[3], item[4])
         elif kind == "iterm":
             enc.addITerm(block.findInst(item[1]).findITerm(item[2]))
         elif kind == "bterm":
@@ -150,15 +153,18 @@ with open(edits_path) as file:
             if item[0] in ("point", "point_ext") and item[1] == old_x and y_min <= item[2] <= y_max:
                 item = (item[0], new_x) + item[2:]
                 moved += 1
-            elif item[0] == "rect" and y_min <= (item[2] + item[4]) / 2 <= y_max and item[1] <= old_x <= item[3]:
-                raise SystemExit(f"wire eco: {name} has a patch at the moved points; the edit is not written")
             edited.append(item)
         if moved != count:
             raise SystemExit(f"wire eco: {name} has {moved} points at x {fields[1]} between y {fields[3]} and "
                              f"{fields[4]}, the list says {count}; the route is not the one the list was written for")
+        raw = [(wire.getOpcode(k), wire.getData(k)) for k in range(wire.length())]
         encode(wire, edited)
         if decode(wire) != edited:
             raise SystemExit(f"wire eco: {name} does not read back as edited")
+        # The wire's own entries must be those of the route but for the moved coordinate
+        changed = [(a, b) for a, b in zip(raw, [(wire.getOpcode(k), wire.getData(k)) for k in range(wire.length())]) if a != b]
+        if wire.length() != len(raw) or not changed or any(a[0] != b[0] or (a[1], b[1]) != (old_x, new_x) for a, b in changed):
+            raise SystemExit(f"wire eco: {name}'s entries changed beyond x {fields[1]} to {fields[2]}: {changed[:4]}")
         print(f"moved: {name} {moved} points from x {fields[1]} to {fields[2]} between y {fields[3]} and {fields[4]}",
               file=report)
         edits += 1
