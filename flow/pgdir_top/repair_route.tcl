@@ -318,6 +318,137 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "eco: $skew_moves of $skew_tries clock cell swaps kept for skew, over [llength $leaves] cells that clock registers"
 eco_figures "after the clock swaps"
 
+# Walk the worst path's clock branches. On the extracted top of top_route_9 every one of the 57
+# failing endpoints was launched by one register, u_replay.head_q_valid, clocked through the
+# register tree 65 ps after the replay slot gates that clock its captures, and the leaf skew above
+# had left the paths at -14.6 ps with every cell on them already of the fastest flavour. Each
+# round takes the worst path, and tries the clock cells of its launch branch that the capture
+# branch does not share, nearest the register first, with their faster twin, then those of the
+# capture branch with their slower twin. A cell of any level may move, since an upper buffer
+# moves all the registers below it at once. The move stays if the worst setup slack gets better,
+# or stays and the total gets better, while hold at both corners keeps the walk's floor and the
+# port registers below the cell stay within the budgets' limit of the means.
+set eco_walk_hold_floor [expr {min([worst_slack -min], 1.0)}]
+
+# List the clock cells from a register's clock pin up to the root
+proc eco_clock_branch {pin} {
+  set branch {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set inst [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|ICG)} [get_property [get_lib_cells -of_objects $inst] name]]} break
+    lappend branch [get_full_name $inst]
+    set pin ""
+    foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} break
+  }
+  return $branch
+}
+
+# Find a path end's register clock pin
+proc eco_end_clock_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] != 1} {
+    return ""
+  }
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_clock]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# List the port registers below a clock cell, through clock buffers and gates
+proc eco_subtree_ports {inst} {
+  global port_arrivals
+  set found {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cell [lindex $cells end]
+    set cells [lrange $cells 0 end-1]
+    foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+        set name [get_full_name $load]
+        if {[dict exists $port_arrivals $name]} {
+          dict set found $name [dict get $port_arrivals $name]
+        }
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|ICG)} [get_property [get_lib_cells -of_objects $load_cell] name]]} {
+          lappend cells $load_cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set walk_moves 0
+set walk_tried {}
+for {set round 0} {$round < 100 && [worst_slack -max] < 0} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set start_clock [eco_end_clock_pin [get_property $path startpoint]]
+  set end_clock [eco_end_clock_pin [get_property $path endpoint]]
+  set launch_branch [expr {$start_clock ne "" ? [eco_clock_branch $start_clock] : {}}]
+  set capture_branch [expr {$end_clock ne "" ? [eco_clock_branch $end_clock] : {}}]
+  set candidates {}
+  foreach name $launch_branch {
+    if {$name ni $capture_branch} {
+      lappend candidates $name $faster_twin
+    }
+  }
+  foreach name $capture_branch {
+    if {$name ni $launch_branch} {
+      lappend candidates $name $slower_twin
+    }
+  }
+  set kept 0
+  foreach {name table} $candidates {
+    if {[dict exists $walk_tried "$name $table"]} continue
+    dict set walk_tried "$name $table" 1
+    set inst [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> stem flavour] || ![dict exists $table $flavour]} continue
+    set twin ${stem}_ASAP7_75t_[dict get $table $flavour]
+    lassign [eco_totals] wns tns hold
+    set ports [eco_subtree_ports $inst]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    lassign [eco_totals] new_wns new_tns new_hold
+    set after [eco_port_arrivals [lmap {port item} $ports {lindex $item 2}]]
+    set distance [eco_port_distance $ports]
+    set new_distance [eco_port_distance $after]
+    if {($new_wns > $wns + 0.05 || ($new_wns >= $wns && $new_tns > $tns + 0.5)) && $new_hold >= $eco_walk_hold_floor \
+      && $new_distance <= max($eco_port_limit, $distance)} {
+      set port_arrivals [dict merge $port_arrivals $after]
+      puts [format "eco: walk %s %s to %s: setup %.1f to %.1f ps, TNS %.1f to %.1f ps, hold %.1f to %.1f ps, %d port registers below" \
+        $name $master $twin $wns $new_wns $tns $new_tns $hold $new_hold [dict size $ports]]
+      incr walk_moves
+      set kept 1
+      break
+    }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    eco_check_undone $wns $tns $hold "$name back to $master"
+  }
+  if {!$kept} {
+    puts "eco: walk stops at [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]: no clock cell of its branches helps"
+    break
+  }
+}
+puts "eco: $walk_moves clock cells swapped on the worst paths' branches"
+eco_figures "after the walk"
+
+# The walk moves clocks, so other paths may now be the worst: swap their data cells as before
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100 -max_passes 1000
+eco_figures "after the second swaps"
+
 # The resizer also takes cells of one function and another layout for twins (HB4xp67_R to BUFx4_SL
 # on hold buffers, in a trial on the routed top of top_route_6). Each such cell takes the fastest
 # true twin of its original instead.
