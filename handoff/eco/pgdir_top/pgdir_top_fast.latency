@@ -1,1 +1,1 @@
-255.2
+255.0

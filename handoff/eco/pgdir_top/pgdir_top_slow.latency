@@ -1,1 +1,1 @@
-375.2
+373.8

@@ -1,1 +1,1 @@
-298.6
+298.0
