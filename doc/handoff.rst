@@ -265,8 +265,9 @@ Flat timing per instance
 ``scripts/flat_timing.sh`` times both levels flat, with the top's netlist and SPEF and each
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
-to slice, slice to top, or inside the top. The top routed by run ``top_route_9`` was timed
-with the base slice (``slice_signoff_8``) and with the changed slice (``slice_eco_3``).
+to slice, slice to top, or inside the top. The top routed by run ``top_route_9``, with the
+ECO of run ``top_repair_18``, was timed with the base slice (``slice_signoff_10``) and with the
+changed slice (``slice_eco_5``).
 
 .. list-table:: Base design, worst slack per instance (ps)
    :header-rows: 1
@@ -278,34 +279,34 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +166.4 (top to slice)
+     - +167.5 (slice to top)
      - +7.3 (inside)
      - +39.3 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_ne``
-     - +94.6 (slice to top)
+     - +91.4 (slice to top)
      - +7.3 (inside)
      - +37.9 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_sw``
-     - +159.9 (top to slice)
+     - +164.8 (top to slice)
      - +7.3 (inside)
      - +39.3 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_se``
-     - +129.9 (top to slice)
+     - +134.7 (top to slice)
      - +7.3 (inside)
      - +39.4 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - top
-     - -14.6
-     - +1.9
-     - +22.6
-     - +28.1
+     - +1.7
+     - +1.2
+     - +12.0
+     - +26.6
      - +5.1
 
 .. list-table:: Changed design, worst slack per instance (ps)
@@ -324,7 +325,7 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_ne``
-     - +98.1 (slice to top)
+     - +95.0 (slice to top)
      - +4.9 (inside)
      - +35.7 (inside)
      - +43.5 (inside)
@@ -336,27 +337,28 @@ with the base slice (``slice_signoff_8``) and with the changed slice (``slice_ec
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_se``
-     - +133.1 (top to slice)
+     - +137.9 (top to slice)
      - +4.9 (inside)
      - +35.8 (inside)
      - +43.5 (inside)
      - +15.5 (inside)
    * - top
-     - -14.6
-     - +1.9
-     - +22.6
-     - +28.1
+     - +1.7
+     - +1.2
+     - +12.0
+     - +26.6
      - +5.1
 
-Hold is met at every instance in both designs, modes and corners. Setup fails inside the top
-only, on ``u_replay.head_q_valid`` into ``u_replay.slot_key[186]``. Every slice instance
-meets setup by more than 90 ps.
+Setup and hold are met at every instance in both designs, modes and corners. The worst setup
+is inside the top, +1.7 ps at SS, on the paths from ``u_replay.head_q_valid`` that the routed
+top's clock walk closed (``runs/pgdir_top_route_9.rst``). Every slice instance meets setup by
+more than 90 ps.
 
 The script also measures the clock at the boundary: the mean arrival at the top's registers
 on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
-In the base design the four slices read +3.9 to +12.1 ps against their registers and +8.6 to
-+16.7 ps against their pins at SS, and +1.7 to +7.1 ps and +3.0 to +8.4 ps at FF; the changed
-design reads +3.7 to +12.3 ps and +6.9 to +15.3 ps at SS. All are within the limit.
+In the base design the four slices read +0.1 to +7.9 ps against their registers and +4.8 to
++12.4 ps against their pins at SS, and +0.8 to +6.2 ps and +2.2 to +7.4 ps at FF; the changed
+design reads +0.0 to +8.1 ps and +3.1 to +11.1 ps at SS. All are within the limit.
 
 The ECO and its spares
 ----------------------
@@ -459,10 +461,10 @@ databases with their extracted parasitics and the derates of the constraints:
      - +258.9
      - +131.4
      - +24.3
-   * - top, ``top_route_9``
-     - +515.4
-     - -3.5 (``u_replay.u_bank1`` write data)
-     - +153.0
+   * - top, ``top_route_9`` with ``top_repair_18``
+     - +510.2
+     - +1.7 (``u_replay.u_bank1`` write data)
+     - +151.1
      - +13.5
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
@@ -473,31 +475,26 @@ Open items
 ----------
 
 The top is not signed off, in either design. Its open items, each with its figure, are the
-rows of ``signoff/pending`` (runs ``top_signoff_11`` and ``top_eco_signoff_7``):
+rows of ``signoff/pending`` (runs ``top_signoff_13`` and ``top_eco_signoff_9``):
 
-* Setup -14.6 ps at SS in func, 57 of 14,510 endpoints and -0.36 ns in all, after the
-  routed top's ECO: paths from the replay queue's head register through the match ports'
-  source select, the key match and the park decision into the waiting keys. Hold is met in
-  both modes at every corner.
 * Slew over 320 ps at 2 pins at SS, worst 452.9 ps, and at one of them at TT and FF, at
   loads of BUFx2 placement buffers that drive about 100 um of wire. The ECO on the routed
   top swaps cells for twins of one layout only and cannot size them.
-* Routing: one M4 end-of-line spacing between two signal nets near the west pins
-  (``u_pass_bus.stage_west_data[452]`` and ``net14915`` at x 12.43 um, y 150.78 um), which
-  the detailed route left and no ECO here can move. LVS is clean.
 * The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
   stitched through; the sign-off command cannot describe inserted scan on a hardened
   block's pins (``tool:`` rows). The scan shift simulation stands in for them.
-* Flat timing: setup inside the top, -14.6 ps in both designs.
 
-LVS of the top is clean in both designs, and DRC fails at the same place (M4.S.2). The routed top's ECO removed 12 of
-the grid's M2-to-M7 stacks where the detailed route had left signal wires against them; the
-static drop is 1.37% of the 1.5% limit with them removed.
+Setup and hold are met at every corner in both modes, with little margin: +1.7 ps setup at SS
+and +1.2 ps hold at FF, after the routed top's ECO. Routing, DRC and LVS are clean in both
+designs. The routed top's ECO removed 12 of the grid's M2-to-M7 stacks where the detailed
+route had left signal wires against them, and moved one line end of ``net14915`` one M5
+track west, off an M4 end-of-line spacing to ``u_pass_bus.stage_west_data[452]``; the static
+drop is 1.30% of the 1.5% limit.
 
 The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
 those of this open layout, and the top's sign-off configurations name them under
 ``[[rebuilt]]``.
 
-The slice is signed off in both designs (``slice_signoff_8``, ``slice_eco_3``) and has no open
+The slice is signed off in both designs (``slice_signoff_10``, ``slice_eco_5``) and has no open
 item. Its hold at FF, +7.4 ps base and +4.9 ps changed alone, reads +7.3 and +4.9 ps inside
 each instance in flat timing.

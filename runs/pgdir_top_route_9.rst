@@ -200,6 +200,81 @@ passes its 48 segments on the final netlists of both designs. The array paths of
 read +515.4 ps (read setup), -3.5 ps (write setup, ``u_replay.u_bank1`` write data), +153.0 ps
 (read hold) and +13.5 ps (write hold).
 
+Wire ECO and clock walk
+-----------------------
+
+Two scripted steps were added to the ECO on the routed database (``make top-repair``), and the
+pass was then merged.
+
+Wire edit (``flow/pgdir_top/wire_eco.py`` with its list ``flow/pgdir_top/wire_edits.txt``), after
+the stack ECO: the router ended ``net14915``'s M4 wire at x 12.396 um on the track at y 150.78 um,
+26 nm from the line end of ``u_pass_bus.stage_west_data[452]`` on the same track (M4 end-to-end
+spacing 40 nm, end-of-line keep-out 48 nm). The wire's via up to M5, its M5 jog and the start of
+its M6 wire step one M5 track west, to x 12.348 um, where M5 is free between y 150.78 and
+151.12 um and the VSS stack pads at x 12.045 to 12.255 um stay 75 nm away (six points move;
+the gap becomes 74 nm). The stage fails if the net holds another number of points at that
+place, so a changed detailed route stops it, and it checks that the wire's own entries differ
+from the route's only in the moved coordinate. With a wrong count in the list it stopped as
+intended ("has 6 points ... the list says 5"). Its first version wrote the net's two M2 patch
+rectangles at the die's origin, since it read them through a call that gives a shape by
+another index; the whole sign-off runs of that build were stopped when LVS reported two M2
+shapes at (0, 0) missing from the GDS, and were not recorded. The stage now reads each patch
+from the wire's entries.
+
+Clock walk (``flow/pgdir_top/repair_route.tcl``), after the leaf skew swaps: on the extracted
+top every one of the 57 failing endpoints was launched by ``u_replay.head_q_valid``, clocked
+through the register tree at 441 ps while the replay slot gates that clock its captures read
+376 ps, and every data cell on its worst path was already of the fastest flavour. Each round
+takes the worst path and tries the clock cells of its launch branch that the capture branch
+does not share with their faster twin, then those of the capture branch with their slower twin,
+at any level of the tree. A move stays if the worst setup slack gets better, or stays and the
+total gets better, while hold at both corners keeps a floor of +1.0 ps and the port registers
+below the cell stay within 45 ps of the mean clock arrival. After the walk the data cells' swap
+runs once more on the paths that became the worst.
+
+Results on SS, from the stage's log (run ``top_repair_18``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Total (ps)
+     - Failing register data pins
+     - Hold (ps)
+   * - extracted, before the ECO
+     - -62.1
+     - -19,470.7
+     - 833
+     - +3.6
+   * - data cells' swaps
+     - -30.4
+     - -1,330.3
+     - 129
+     - +3.7
+   * - leaf skew swaps (42 of 67 kept)
+     - -14.6
+     - -361.2
+     - 35
+     - +1.9
+   * - clock walk (12 cells)
+     - +0.1
+     - 0.0
+     - 0
+     - +1.2
+   * - data cells' swaps again, twins restored
+     - +1.7
+     - 0.0
+     - 0
+     - +1.2
+
+The walk sped up the launch branch at ``clkbuf_4_15__f_clk_regs``, ``clkbuf_3_7_0_clk_regs``
+and ``clkbuf_regs_0_`` (L to SL; 421 port registers below the last, which stayed within the
+limit), and slowed the capture branch at six leaf buffers of the gates' tree, the two array
+clock buffers ``clkbuf_array_214511`` and ``clkbuf_array_014509``, and the slot gate
+``u_replay.u_slot_gate.u_icg_17`` (L to R). In all 635 cells took another flavour (545 before
+the walk), no cell moved, and the wiring kept its 3,458,050 entries.
+
 Status
 ------
 

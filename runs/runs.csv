@@ -149,3 +149,9 @@ top_repair_16,5_3_repaired,-14.6,-361.2,1.9,,,,stack ECO and threshold-voltage E
 top_signoff_11,6_final,-14.6,-361,1.9,,2,6529.3,whole signoff run of the top of top_route_9 with its stack and threshold-voltage ECO (top_repair_16; recorded on branch loop-place): SIGNOFF FAIL pgdir_top 23 passed; failed drc (M4.S.2 at x 12.42 and 12.45 um y 150.78 um) and levels (the slice's verdict older than rtl/pgdir_top_ingress.v); open equiv rtl routing slack electrical; lvs ir clocks pass; drop 1.37% (VSS); port registers 33.3 ps from the mean at SS; slew 2 pins at SS (worst 452.9 ps) and 1 at TT and FF; register latency 446.4 ps; power 184.7 mW
 top_eco_signoff_7,6_final,-14.6,-361,1.9,,2,,whole run of pgdir_top-eco on the top of top_route_9 with the slice of slice_eco_3 (recorded on branch loop-place): SIGNOFF FAIL pgdir_top-eco 24 passed; failed drc (the same place); open equiv rtl routing slack electrical
 slice_signoff_9,6_final,,,,,,,whole signoff run of the base slice on branch loop-place (recorded there) after rtl/pgdir_top_ingress.v changed: SIGNOFF PASS pgdir_slice 29 passed; the slice's layout is that of slice_signoff_8
+slice_eco_4,6_final,,,,,,,whole signoff run of the changed slice on branch loop-place (recorded there) after rtl/pgdir_top_ingress.v changed: SIGNOFF PASS pgdir_slice-eco 30 passed; the slice's layout is that of slice_eco_3
+top_repair_17,5_3_repaired,-14.6,-361.2,1.9,,,,"stack ECO then the new wire ECO (flow/pgdir_top/wire_eco.py) then the threshold-voltage ECO on top_route_9: the wire edit moved net14915's line end one M5 track west off the M4 end-of-line spacing; its first version wrote the net's two M2 patches at the die's origin, which the whole sign-off runs of this build found at LVS (gds/wires: two M2 shapes at 0 0 missing from the GDS); those runs were stopped and not recorded"
+top_slew_1,5_1_slew,-44.0,,-46.7,0,,,trial stage after the route stage: a fresh global route of top_grt_14's placement read setup -44.0 ps and hold -46.7 ps (the route stage's own incremental route had ended at -66.6 and +1.8 ps); 3 pins over 320 ps and 12 over 290 ps on it; one driver sized; place11493 under 290 ps on that route; the stage was dropped
+top_repair_18,5_3_repaired,1.7,0.0,1.2,,,12236.1,"stack ECO, the fixed wire ECO and the threshold-voltage ECO with the new clock walk (commit 4925e07) on top_route_9: -62.1 ps before; -30.4 after the data cells' swaps; -14.6 after 42 leaf skew swaps; +0.1 after 12 clock cells of the worst paths' branches; +1.7 after the data cells' swaps again; hold +1.2 ps; 635 swaps; no cell moved; 3458050 wire entries as routed"
+top_signoff_12,6_final,1.7,0,1.2,,0,6529.3,whole signoff run of top_repair_18 (recorded on branch walk): SIGNOFF FAIL pgdir_top 26 passed; failed levels because the build folder held no run of the slice's own (copied from another build folder) so power also counted no slice (49.8 mW); routing drc lvs and slack pass; open equiv rtl electrical
+top_eco_signoff_8,6_final,1.7,0,1.2,,0,,whole run of pgdir_top-eco on the top of top_repair_18 (recorded on branch walk): SIGNOFF FAIL pgdir_top-eco 26 passed; failed levels as top_signoff_12; open equiv rtl electrical

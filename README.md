@@ -24,19 +24,18 @@ Not signed off as a whole. Both slice designs sign off, and the top does not.
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
   the ECO is described in `runs/slice_eco.rst`).
-* Top: the whole run of the build of route pass 9 (runs `top_route_9` and `top_signoff_11`,
-  recorded) ends `SIGNOFF FAIL pgdir_top: 23 passed` (drc at the routing violation's place, and levels until the slice is signed off again), open in setup (-14.6 ps at SS, 57 endpoints), slew (2 pins),
-  routing (one M4 end-of-line spacing between two signal nets) and the two netlist
-  comparisons; each miss stands in `signoff/pending` with its figure. LVS is clean, hold is
-  met in both modes at every corner, and the static drop and the clock checks pass. The
-  changed top (`pgdir_top-eco`, run `top_eco_signoff_7`) ends `SIGNOFF FAIL pgdir_top-eco: 24 passed` (drc) with the same
-  open items. The record of the ninth route pass (`runs/pgdir_top_route_9.rst`) gives the
-  changes and their figures. Route pass 8 (`top_signoff_10`, commit a9f36f5) had clean
-  routing and -101.6 ps of setup; pass 9 trades one routing violation for 87 ps of setup.
-* Flat timing of both levels (`scripts/flat_timing.sh`) meets hold at SS and FF in both
-  modes for every instance of both designs, keeps the boundary clock within 30 ps at all
-  four slices, and fails setup inside the top only (-14.6 ps in both designs). The scan
-  shift simulation passes on the final netlists of both designs (48 segments each).
+* Top: the whole run of the build of route pass 9 with its wire edit and clock walk (runs
+  `top_route_9`, `top_repair_18` and `top_signoff_13`, recorded) ends `SIGNOFF OPEN pgdir_top`
+  with setup and hold met at every corner in both modes (+1.7 ps setup at SS, +1.2 ps hold at
+  FF), routing, DRC and LVS clean, and the static drop and the clock checks passing. Open are
+  slew (2 pins over 320 ps at SS, worst 452.9 ps) and the two netlist comparisons, whose rows
+  start with 'tool:'; each stands in `signoff/pending` with its figure. The changed top
+  (`pgdir_top-eco`, run `top_eco_signoff_9`) ends the same way. The record of the ninth route
+  pass (`runs/pgdir_top_route_9.rst`) gives the changes and their figures.
+* Flat timing of both levels (`scripts/flat_timing.sh`) passes in both modes at SS and FF for
+  every instance of both designs: no negative slack (+1.7 ps inside the top at SS), and the
+  boundary clock within 30 ps at all four slices (+0.1 to +12.4 ps at SS). The scan shift
+  simulation passes on the final netlists of both designs (48 segments each).
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it; one
@@ -50,38 +49,39 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build made by `make top-gds top-views top-eco` with the RTL and flow of commit 46c9f62
-(run `top_route_9`), which the top's RTL and flow files still match. That top has not been
+build made by `make top-gds top-views top-eco`: the RTL and flow of commit 46c9f62 through
+the detailed route (run `top_route_9`), and the ECO stage on the routed top of commit 4925e07
+(run `top_repair_18`), which the top's RTL and flow files still match. That top has not been
 rebuilt from a clean checkout; the top of route pass 8 was, byte for byte (run
 `top_repro_1`, `runs/pgdir_top_route_8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_10` (bench `workload`) |
-| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_10` |
-| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_10` (bench `idle_latency`) |
+| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_13` (bench `workload`) |
+| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_13` |
+| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_13` (bench `idle_latency`) |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_8` |
-| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,736 | `top_signoff_10` |
+| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,211 | `top_signoff_13` |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
 | Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
 | Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
-| Top setup slack, SS, func | at least 0 | -101.6 ps, 246 of 14,678 endpoints, -7.5 ns in all (-142.5 ps before the routed top's threshold-voltage ECO) | `top_signoff_10` |
-| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+2.1 ps at FF) | `top_signoff_10` |
-| Top static IR drop | at most 1.5% | 1.47% (VSS; VDD 1.12%) | `top_signoff_10` |
-| Top slew | at most 320 ps | 6 pins over at SS, worst 335 ps; TT and FF pass | `top_signoff_10` |
-| Top router violations, DRC, LVS | clean | clean (DRC in the 125 windows checked), after the ECO removed the 13 grid stacks at the router's markers | `top_signoff_10` |
-| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 382.1 ps against the slices' 386.6 ps before routing (aimed 15 ps ahead); in flat timing -1.8 to +7.1 ps from the slices' registers and +2.9 to +11.8 ps from the slice pins | `top_clock_9`, `scripts/flat_timing.sh` on `top_route_8` |
-| Flat timing across both levels | no negative slack | hold met everywhere; setup -101.6 ps inside the top | `scripts/flat_timing.sh` on `top_route_8` |
-| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_route_8` |
+| Top setup slack, SS, func | at least 0 | +1.7 ps (-62.1 ps extracted before the routed top's threshold-voltage ECO, -14.6 ps before its clock walk) | `top_signoff_13`, `top_repair_18` |
+| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+1.2 ps at FF) | `top_signoff_13` |
+| Top static IR drop | at most 1.5% | 1.30% (VSS; VDD 1.11%) | `top_signoff_13` |
+| Top slew | at most 320 ps | 2 pins over at SS, worst 452.9 ps; one pin over at TT (412.7 ps) and FF (391.8 ps) | `top_signoff_13` |
+| Top router violations, DRC, LVS | clean | clean (DRC in the 125 windows checked), after the ECO removed the 12 grid stacks at the router's markers and moved one line end | `top_signoff_13` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 370.5 ps against the slices' 371.5 ps before routing (aimed 15 ps ahead); in flat timing +0.1 to +7.9 ps from the slices' registers and +4.8 to +12.4 ps from the slice pins | `top_clock_11`, `scripts/flat_timing.sh` on `top_repair_18` |
+| Flat timing across both levels | no negative slack | met in both modes at SS and FF, both designs; worst setup +1.7 ps inside the top | `scripts/flat_timing.sh` on `top_repair_18` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_repair_18` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_8` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_8` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 423.1 ps (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_10` |
-| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_10` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 408.3 ps on clk and 446.4 ps on ring_clk (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_13` |
+| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_13` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_8` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `top_signoff_10`, CI `mutants_top` |
+| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `top_signoff_13`, CI `mutants_top` |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | CI `coverage_slice` |
-| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_10`, CI `coverage_top` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_13`, CI `coverage_top` |
 
 ## Test command
 
@@ -142,29 +142,28 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 Each miss that a sign-off check sees stands in `signoff/pending` with its figure.
 
-* Top setup, -14.6 ps at SS after the ECO on the routed top (`top_signoff_11`), 57
-  endpoints. The worst paths run from the replay queue's head register through the match
-  ports' source select, the key match and the park decision into the waiting keys; on the
-  global route the head register was clocked 93 ps after the waiting keys. Placing the head
-  registers beside the match, as route pass 9 did for the ingress key registers, is the next
-  step (`runs/pgdir_top_route_9.rst`). The repair rounds at global route do not converge
-  either: round 3 started at -74.0 ps after round 2 started at -49.4 ps.
+* Top setup closes only at the ECO on the routed top, with +1.7 ps at SS: the extracted top
+  read -62.1 ps, and threshold-voltage swaps of data and clock cells, the last of them a walk
+  along the worst paths' clock branches, took it to +1.7 ps (`top_repair_18`). Hold is +1.2 ps
+  at FF. The repair rounds at global route do not converge: round 3 started at -74.0 ps after
+  round 2 started at -49.4 ps (`runs/pgdir_top_route_9.rst`).
 * Changes on the routed top that size or add cells need the router again, which crashed or
   started over with a million violations in earlier passes, and a detailed route rips up
-  every net. The ECO stage therefore only swaps cells for twins of one layout and removes
-  grid stacks. The 2 slew misses (worst 452.9 ps at SS, and over the limit at TT and FF at
-  one pin) are loads of BUFx2 placement buffers driving about 100 um of wire; the settle
-  round's late slew repair, which reads placement estimates, did not size them.
-* Routing: the detailed route of `top_route_9` left one M4 end-of-line spacing between two
-  signal nets near the west pins, which no stack removal clears (`pgdir_top:routing`). The
-  route is bounded at eight iterations, since its ninth grew past 46 GB. Its other last
-  violations lay against the grid's M2-to-M7 stacks, which the ECO removes (12 on
-  `top_route_9`, 13 on `top_route_8`). `top_route_7` had left an M2 short between two signal
-  nets in the same area; a new route of the top may leave such a place again.
-* The top's static drop is 1.47% of the 1.5% limit; any change to the grid must be checked
+  every net. The ECO stage therefore only swaps cells for twins of one layout, removes grid
+  stacks and moves listed line ends. The 2 slew misses (worst 452.9 ps at SS, and over the
+  limit at TT and FF at one pin) are loads of BUFx2 placement buffers driving about 100 um of
+  wire; the settle round's late slew repair, which reads placement estimates, did not size
+  them.
+* Routing: the detailed route is bounded at eight iterations, since its ninth grew past
+  46 GB. Its last violations on `top_route_9` were 12 M3 shapes against the grid's M2-to-M7
+  stacks, which the ECO removes, and one M4 end-of-line spacing between two signal nets near
+  the west pins, which a listed wire edit clears (`flow/pgdir_top/wire_edits.txt`); the list
+  fits that route only, and a new route stops the stage until the list is written again.
+* The top's static drop is 1.30% of the 1.5% limit; any change to the grid must be checked
   against it.
-* The top's registers are clocked at 423 ps at SS by the sign-off's measure, against the aim
-  of 350 ps, and its port registers lie up to 46.5 ps from the mean, against 50 ps.
+* The top's registers are clocked at 408 ps on clk and 446 ps on ring_clk at SS by the
+  sign-off's measure, against the aim of 350 ps, and its port registers lie up to 37.2 ps from
+  the mean, against 50 ps.
 * The netlist comparisons (equiv, rtl) see the slices' stitched scan inputs, which the
   sign-off command's inserted-scan description cannot name on a hardened block's pins; rtl
   also leaves two registers' next states undecided.
