@@ -469,7 +469,8 @@ databases with their extracted parasitics and the derates of the constraints:
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
 workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
-the top of ``top_route_9`` reads 184.7 mW in all (run ``top_signoff_11``).
+the top of ``top_route_9`` with the ECO of ``top_repair_18`` reads 184.7 mW in all (run
+``top_signoff_13``).
 
 Open items
 ----------

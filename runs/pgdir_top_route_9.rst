@@ -275,23 +275,63 @@ clock buffers ``clkbuf_array_214511`` and ``clkbuf_array_014509``, and the slot 
 ``u_replay.u_slot_gate.u_icg_17`` (L to R). In all 635 cells took another flavour (545 before
 the walk), no cell moved, and the wiring kept its 3,458,050 entries.
 
+Sign-off after the wire edit and the clock walk
+-----------------------------------------------
+
+Both slices were signed off again in the same build folder (``slice_signoff_10``: SIGNOFF PASS
+pgdir_slice, 29 passed; ``slice_eco_5``: SIGNOFF PASS pgdir_slice-eco, 30 passed), and then both
+top designs (recorded)::
+
+  SIGNOFF OPEN pgdir_top (not signed off): 27 passed; open: equiv, rtl, electrical; not applicable: frozen, antenna, faults, record
+  SIGNOFF OPEN pgdir_top-eco (not signed off): 27 passed; open: equiv, rtl, electrical; not applicable: frozen, antenna, faults, record
+
+(runs ``top_signoff_13`` and ``top_eco_signoff_9``). A first pair of runs of this build
+(``top_signoff_12``, ``top_eco_signoff_8``) failed levels, since the build folder held no run
+of the slice's own, and counted no slice power; they are recorded as they ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_signoff_11``
+     - ``top_signoff_13``
+   * - setup at SS, func (ps)
+     - -14.6
+     - +1.7
+   * - failing endpoints
+     - 57
+     - 0
+   * - hold at FF (ps)
+     - +1.9
+     - +1.2
+   * - router violations, DRC, LVS
+     - one place; 2 DRC markers; clean
+     - clean; clean; clean
+   * - slew over 320 ps (pins, worst ps)
+     - 2 at SS, 452.9
+     - 2 at SS, 452.9
+   * - port registers from the mean at SS (ps)
+     - 33.3
+     - 34.2 (37.2 at FF)
+   * - static drop (%)
+     - 1.37 (VSS)
+     - 1.30 (VSS; VDD 1.11)
+   * - power (mW)
+     - 184.7
+     - 184.7
+
+The open items are the two netlist comparisons (``tool:`` rows) and slew. Flat timing
+(``scripts/flat_timing.sh``) passes in both modes at SS and FF for both designs, with +1.7 ps
+of setup inside the top at SS, and the boundary clock at +0.1 to +12.4 ps at SS. The scan shift
+simulation passes its 48 segments in both designs. The top array paths read +510.2 ps (read
+setup), +1.7 ps (write setup, ``u_replay.u_bank1`` write data), +151.1 ps (read hold) and
++13.5 ps (write hold).
+
 Status
 ------
 
-This pass is not merged. Against ``top_route_8`` it takes 87 ps off the setup miss and 95%
-off its total, and it improves the port skew and the static drop. It also adds one M4 spacing
-violation between two signal nets, which the routing and drc checks see, and one slew pin of
-452.9 ps. With the slice's verdict out of date, both whole runs end FAIL, not OPEN. The
-committed flow and the sign-off of record stay those of ``top_route_8`` (``top_signoff_10``).
-
-Before the merge:
-
-* Run the slice's whole sign-off again, in both designs.
-* Give the spacing violation a pending row at drc.
-* Run both top sign-offs again, about 40 minutes for all.
-
-Clearing the violation needs a new detailed route, or a route keep-out beside the first VSS
-strap's stacks at x 12.15 um, where ``top_route_7`` also left a signal short. The RTL, flow,
-records and hand-off views of this pass are on the branch ``loop-place`` (commits c0a4986 to
-df9384a).
-
+Merged. Against ``top_route_8`` this pass closes setup and routing and takes the port skew and
+the static drop down. Its margins are thin: +1.7 ps of setup at SS and +1.2 ps of hold at FF
+rest on the ECO's flavour swaps, and any new route needs the wire edit list written again. The
+slew misses remain: the settle round's late slew repair reads placement estimates and does not
+see the two BUFx2 placement buffers that drive about 100 um of wire each.

@@ -155,3 +155,7 @@ top_slew_1,5_1_slew,-44.0,,-46.7,0,,,trial stage after the route stage: a fresh 
 top_repair_18,5_3_repaired,1.7,0.0,1.2,,,12236.1,"stack ECO, the fixed wire ECO and the threshold-voltage ECO with the new clock walk (commit 4925e07) on top_route_9: -62.1 ps before; -30.4 after the data cells' swaps; -14.6 after 42 leaf skew swaps; +0.1 after 12 clock cells of the worst paths' branches; +1.7 after the data cells' swaps again; hold +1.2 ps; 635 swaps; no cell moved; 3458050 wire entries as routed"
 top_signoff_12,6_final,1.7,0,1.2,,0,6529.3,whole signoff run of top_repair_18 (recorded on branch walk): SIGNOFF FAIL pgdir_top 26 passed; failed levels because the build folder held no run of the slice's own (copied from another build folder) so power also counted no slice (49.8 mW); routing drc lvs and slack pass; open equiv rtl electrical
 top_eco_signoff_8,6_final,1.7,0,1.2,,0,,whole run of pgdir_top-eco on the top of top_repair_18 (recorded on branch walk): SIGNOFF FAIL pgdir_top-eco 26 passed; failed levels as top_signoff_12; open equiv rtl electrical
+slice_signoff_10,6_final,,,,,,,whole signoff run of the base slice in the build folder of the top of top_repair_18 (recorded): SIGNOFF PASS pgdir_slice 29 passed; the slice's layout is that of slice_signoff_8
+slice_eco_5,6_final,,,,,,,whole signoff run of the changed slice in the same build folder (recorded): SIGNOFF PASS pgdir_slice-eco 30 passed; the slice's layout is that of slice_eco_3
+top_signoff_13,6_final,1.7,0,1.2,,0,6529.3,"whole signoff run of the top of top_route_9 with the ECO of top_repair_18 (recorded): SIGNOFF OPEN pgdir_top 27 passed; open equiv rtl (tool rows) and electrical (2 slew pins at SS, worst 452.9 ps); setup +1.7 ps at SS and hold +1.2 ps at FF in both modes; routing drc lvs clean; IR 1.30% VSS 1.11% VDD; port skew 37.2 ps; power 184.7 mW; mutants 27 of 30 and 19 of 20"
+top_eco_signoff_9,6_final,1.7,0,1.2,,0,,whole run of pgdir_top-eco on the top of top_repair_18 with the slice of slice_eco_5 (recorded): SIGNOFF OPEN pgdir_top-eco 27 passed; the same open items as top_signoff_13; power 184.75 mW

@@ -46,7 +46,7 @@ pgdir_top,exceptions,8
 pgdir_top,hold_slack_ns,0.001203
 pgdir_top,max_delays_ns,15
 pgdir_top,period_ns,1
-pgdir_top,power_mw,49.7556
+pgdir_top,power_mw,184.685
 pgdir_top,setup_slack_ns,0.001686
 pgdir_top,synth_cells,38211
 pgdir_top,timed_endpoints,30436
@@ -64,7 +64,7 @@ pgdir_top-eco,exceptions,8
 pgdir_top-eco,hold_slack_ns,0.001203
 pgdir_top-eco,max_delays_ns,15
 pgdir_top-eco,period_ns,1
-pgdir_top-eco,power_mw,49.7535
+pgdir_top-eco,power_mw,184.747
 pgdir_top-eco,setup_slack_ns,0.001686
 pgdir_top-eco,synth_cells,38211
 pgdir_top-eco,timed_endpoints,30436

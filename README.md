@@ -17,13 +17,14 @@ and its two payload arrays. It is made by `make readme-image` from
 
 Not signed off as a whole. Both slice designs sign off, and the top does not.
 
-* Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_8`, recorded in
-  `runs/signoff.csv`). It was built by `make signoff` from a clean checkout of commit 96697bd
-  with an empty build folder, which repeated the layout of `slice_signoff_6` byte for byte in
-  its hand-off views (`runs/make_signoff_1.rst`).
+* Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_10`, recorded in
+  `runs/signoff.csv`), on the layout of `slice_signoff_8`. That layout was built by
+  `make signoff` from a clean checkout of commit 96697bd with an empty build folder, which
+  repeated the layout of `slice_signoff_6` byte for byte in its hand-off views
+  (`runs/make_signoff_1.rst`).
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
-  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_3`, same build, recorded;
-  the ECO is described in `runs/slice_eco.rst`).
+  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_5`, on the layout of
+  `slice_eco_3`, recorded; the ECO is described in `runs/slice_eco.rst`).
 * Top: the whole run of the build of route pass 9 with its wire edit and clock walk (runs
   `top_route_9`, `top_repair_18` and `top_signoff_13`, recorded) ends `SIGNOFF OPEN pgdir_top`
   with setup and hold met at every corner in both modes (+1.7 ps setup at SS, +1.2 ps hold at
