@@ -337,10 +337,10 @@ an idle slice, a free entry and a ready completion channel.
      - Work
    * - 0
      - top
-     - request captured in the east input register
+     - request captured in the input register, with the format check of its fields
    * - 1
      - top
-     - format check, set match against 32 entries, free entry chosen
+     - half check, set match against 32 entries, free entry chosen
    * - 2
      - top
      - entry written, lookup registered toward its slice
@@ -623,7 +623,13 @@ and hold repair between them, and stay fixed through global placement. The end s
 which the pin wires need. Hold repair may use the kit's delay cells (HB2xp67 to HB4xp67),
 since an HB4xp67 gives about 2.6 times the delay of a BUFx2 at FF and the input hold repair
 otherwise crowds the rows beside the pins. Ingress, completion
-and snoop logic lie at the east end. The replay arrays stand midway between the pin groups
+and snoop logic lie at the east end, except the ingress registers that the transaction
+table's key match reads: each channel's ten key bits, the page's top bit and the held format
+check. The flow sets each of them at the centre of the cells that it drives, found through
+buffers and inverters after a first global placement, and holds them there through a second
+one. The loop from those registers through the key match and the consume decision back into
+the input registers' enable then crosses the distance between the pins and the table once
+instead of twice, and the request inputs, which have half a cycle, carry it instead. The replay arrays stand midway between the pin groups
 of the two east slices, their pins facing each other across a 12 um channel for the
 queue's logic, and the payload arrays stand back to back 16 um west of them, among the
 transaction table's logic. Placed the other way round, each pair stood among the other
@@ -851,7 +857,7 @@ the die, with a VDD strap of M8 and of M9 on its centre lines.
        and not fourteen. The narrower stacks raised the worst drop to 10.4 mV (1.49%, run
        ``top_signoff_6``); the figures below are from the seven-cut stacks. Where the
        detailed route leaves a signal shape against a stack, an ECO on the routed top
-       removes that stack (13 of 8,486 in run ``top_route_8``), and the rail is fed by its
+       removes that stack (13 of 8,486 in run ``top_route_8``, 12 in ``top_route_9``), and the rail is fed by its
        other stacks.
    * - M7 straps
      - 0.544 um
@@ -978,7 +984,8 @@ flops and clock gates in place. Hold is timed at SS and FF with 8 ps uncertainty
      - 24,000 estimated, 8,798 from synthesis (section Unit sizes), 48,000 at most
      - slice
    * - cells
-     - 16,000 estimated, 38,736 from synthesis (section Unit sizes), 32,000 at most
+     - 16,000 estimated, 38,736 from synthesis (section Unit sizes), 38,219 after the
+       format check moved (run ``top_synth_9``), 32,000 at most
      - top
    * - utilization
      - 52% at the first floorplan
@@ -1338,3 +1345,12 @@ coverage at both levels. After the freeze, an RTL change needs a reason from a s
 report, a review finding or a failing test, and its commit names that reason. The late
 change of the victim rule is made as an ECO on the routed slice and leaves the frozen RTL
 as it is.
+
+One change followed the freeze. The sign-off of the top (run ``top_signoff_10``) failed
+setup at -101.6 ps on the loop from the ingress register through the transaction table's key
+match and consume decision back into the ingress register's enable. The ingress now makes the
+format check of the reserved bits and the opcode on the word being loaded, and holds it in a
+register beside ``main_data`` (commit c0a4986, record "Top route pass 9"). Only the compare of
+the page's top bit with the half register stays after the register. The ingress's outputs are
+unchanged in every cycle, and the 86 bits of ``main_data`` that only the check read are gone
+from the netlist.

@@ -200,23 +200,138 @@ passes its 48 segments on the final netlists of both designs. The array paths of
 read +515.4 ps (read setup), -3.5 ps (write setup, ``u_replay.u_bank1`` write data), +153.0 ps
 (read hold) and +13.5 ps (write hold).
 
+Wire ECO and clock walk
+-----------------------
+
+Two scripted steps were added to the ECO on the routed database (``make top-repair``), and the
+pass was then merged.
+
+Wire edit (``flow/pgdir_top/wire_eco.py`` with its list ``flow/pgdir_top/wire_edits.txt``), after
+the stack ECO: the router ended ``net14915``'s M4 wire at x 12.396 um on the track at y 150.78 um,
+26 nm from the line end of ``u_pass_bus.stage_west_data[452]`` on the same track (M4 end-to-end
+spacing 40 nm, end-of-line keep-out 48 nm). The wire's via up to M5, its M5 jog and the start of
+its M6 wire step one M5 track west, to x 12.348 um, where M5 is free between y 150.78 and
+151.12 um and the VSS stack pads at x 12.045 to 12.255 um stay 75 nm away (six points move;
+the gap becomes 74 nm). The stage fails if the net holds another number of points at that
+place, so a changed detailed route stops it, and it checks that the wire's own entries differ
+from the route's only in the moved coordinate. With a wrong count in the list it stopped as
+intended ("has 6 points ... the list says 5"). Its first version wrote the net's two M2 patch
+rectangles at the die's origin, since it read them through a call that gives a shape by
+another index; the whole sign-off runs of that build were stopped when LVS reported two M2
+shapes at (0, 0) missing from the GDS, and were not recorded. The stage now reads each patch
+from the wire's entries.
+
+Clock walk (``flow/pgdir_top/repair_route.tcl``), after the leaf skew swaps: on the extracted
+top every one of the 57 failing endpoints was launched by ``u_replay.head_q_valid``, clocked
+through the register tree at 441 ps while the replay slot gates that clock its captures read
+376 ps, and every data cell on its worst path was already of the fastest flavour. Each round
+takes the worst path and tries the clock cells of its launch branch that the capture branch
+does not share with their faster twin, then those of the capture branch with their slower twin,
+at any level of the tree. A move stays if the worst setup slack gets better, or stays and the
+total gets better, while hold at both corners keeps a floor of +1.0 ps and the port registers
+below the cell stay within 45 ps of the mean clock arrival. After the walk the data cells' swap
+runs once more on the paths that became the worst.
+
+Results on SS, from the stage's log (run ``top_repair_18``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Total (ps)
+     - Failing register data pins
+     - Hold (ps)
+   * - extracted, before the ECO
+     - -62.1
+     - -19,470.7
+     - 833
+     - +3.6
+   * - data cells' swaps
+     - -30.4
+     - -1,330.3
+     - 129
+     - +3.7
+   * - leaf skew swaps (42 of 67 kept)
+     - -14.6
+     - -361.2
+     - 35
+     - +1.9
+   * - clock walk (12 cells)
+     - +0.1
+     - 0.0
+     - 0
+     - +1.2
+   * - data cells' swaps again, twins restored
+     - +1.7
+     - 0.0
+     - 0
+     - +1.2
+
+The walk sped up the launch branch at ``clkbuf_4_15__f_clk_regs``, ``clkbuf_3_7_0_clk_regs``
+and ``clkbuf_regs_0_`` (L to SL; 421 port registers below the last, which stayed within the
+limit), and slowed the capture branch at six leaf buffers of the gates' tree, the two array
+clock buffers ``clkbuf_array_214511`` and ``clkbuf_array_014509``, and the slot gate
+``u_replay.u_slot_gate.u_icg_17`` (L to R). In all 635 cells took another flavour (545 before
+the walk), no cell moved, and the wiring kept its 3,458,050 entries.
+
+Sign-off after the wire edit and the clock walk
+-----------------------------------------------
+
+Both slices were signed off again in the same build folder (``slice_signoff_10``: SIGNOFF PASS
+pgdir_slice, 29 passed; ``slice_eco_5``: SIGNOFF PASS pgdir_slice-eco, 30 passed), and then both
+top designs (recorded)::
+
+  SIGNOFF OPEN pgdir_top (not signed off): 27 passed; open: equiv, rtl, electrical; not applicable: frozen, antenna, faults, record
+  SIGNOFF OPEN pgdir_top-eco (not signed off): 27 passed; open: equiv, rtl, electrical; not applicable: frozen, antenna, faults, record
+
+(runs ``top_signoff_13`` and ``top_eco_signoff_9``). A first pair of runs of this build
+(``top_signoff_12``, ``top_eco_signoff_8``) failed levels, since the build folder held no run
+of the slice's own, and counted no slice power; they are recorded as they ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_signoff_11``
+     - ``top_signoff_13``
+   * - setup at SS, func (ps)
+     - -14.6
+     - +1.7
+   * - failing endpoints
+     - 57
+     - 0
+   * - hold at FF (ps)
+     - +1.9
+     - +1.2
+   * - router violations, DRC, LVS
+     - one place; 2 DRC markers; clean
+     - clean; clean; clean
+   * - slew over 320 ps (pins, worst ps)
+     - 2 at SS, 452.9
+     - 2 at SS, 452.9
+   * - port registers from the mean at SS (ps)
+     - 33.3
+     - 34.2 (37.2 at FF)
+   * - static drop (%)
+     - 1.37 (VSS)
+     - 1.30 (VSS; VDD 1.11)
+   * - power (mW)
+     - 184.7
+     - 184.7
+
+The open items are the two netlist comparisons (``tool:`` rows) and slew. Flat timing
+(``scripts/flat_timing.sh``) passes in both modes at SS and FF for both designs, with +1.7 ps
+of setup inside the top at SS, and the boundary clock at +0.1 to +12.4 ps at SS. The scan shift
+simulation passes its 48 segments in both designs. The top array paths read +510.2 ps (read
+setup), +1.7 ps (write setup, ``u_replay.u_bank1`` write data), +151.1 ps (read hold) and
++13.5 ps (write hold).
+
 Status
 ------
 
-This pass is not merged. Against ``top_route_8`` it takes 87 ps off the setup miss and 95%
-off its total, and it improves the port skew and the static drop. It also adds one M4 spacing
-violation between two signal nets, which the routing and drc checks see, and one slew pin of
-452.9 ps. With the slice's verdict out of date, both whole runs end FAIL, not OPEN. The
-committed flow and the sign-off of record stay those of ``top_route_8`` (``top_signoff_10``).
-
-Before the merge:
-
-* Run the slice's whole sign-off again, in both designs.
-* Give the spacing violation a pending row at drc.
-* Run both top sign-offs again, about 40 minutes for all.
-
-Clearing the violation needs a new detailed route, or a route keep-out beside the first VSS
-strap's stacks at x 12.15 um, where ``top_route_7`` also left a signal short. The RTL, flow,
-records and hand-off views of this pass are on the branch ``loop-place`` (commits c0a4986 to
-df9384a).
-
+Merged. Against ``top_route_8`` this pass closes setup and routing and takes the port skew and
+the static drop down. Its margins are thin: +1.7 ps of setup at SS and +1.2 ps of hold at FF
+rest on the ECO's flavour swaps, and any new route needs the wire edit list written again. The
+slew misses remain: the settle round's late slew repair reads placement estimates and does not
+see the two BUFx2 placement buffers that drive about 100 um of wire each.

@@ -1,1 +1,1 @@
-387.1
+373.8
