@@ -335,3 +335,12 @@ the static drop down. Its margins are thin: +1.7 ps of setup at SS and +1.2 ps o
 rest on the ECO's flavour swaps, and any new route needs the wire edit list written again. The
 slew misses remain: the settle round's late slew repair reads placement estimates and does not
 see the two BUFx2 placement buffers that drive about 100 um of wire each.
+
+Two trials on the slew did not reach it. A stage after the route stage that routed the placed
+top afresh (``top_slew_1``) read hold -46.7 ps on its new route, where the route stage's own
+incremental route had ended at +1.8 ps, so the detailed route would have followed other
+guides; it was dropped. Sizing drivers inside the settle round on the parasitics that the
+round reads (``top_grt_15``, branch ``slew``) sized one inverter and saw net11493 under its
+280 ps threshold: the net reads 462.3 ps only on the global route that ends the round. The
+next step is a slew repair after that route, on its own parasitics, with a second incremental
+route for the nets that it changes.

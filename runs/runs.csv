@@ -159,3 +159,4 @@ slice_signoff_10,6_final,,,,,,,whole signoff run of the base slice in the build 
 slice_eco_5,6_final,,,,,,,whole signoff run of the changed slice in the same build folder (recorded): SIGNOFF PASS pgdir_slice-eco 30 passed; the slice's layout is that of slice_eco_3
 top_signoff_13,6_final,1.7,0,1.2,,0,6529.3,"whole signoff run of the top of top_route_9 with the ECO of top_repair_18 (recorded): SIGNOFF OPEN pgdir_top 27 passed; open equiv rtl (tool rows) and electrical (2 slew pins at SS, worst 452.9 ps); setup +1.7 ps at SS and hold +1.2 ps at FF in both modes; routing drc lvs clean; IR 1.30% VSS 1.11% VDD; port skew 37.2 ps; power 184.7 mW; mutants 27 of 30 and 19 of 20"
 top_eco_signoff_9,6_final,1.7,0,1.2,,0,,whole run of pgdir_top-eco on the top of top_repair_18 with the slice of slice_eco_5 (recorded): SIGNOFF OPEN pgdir_top-eco 27 passed; the same open items as top_signoff_13; power 184.75 mW
+top_grt_15,5_1_grt,-66.6,-14117.3,1.8,0,,6583.4,trial of the route stage on branch slew (not merged): the settle round sized up each buffer or inverter that drove a pin over 280 ps on the parasitics it reads there; it sized one (_36178_ INVx2 to INVx6: 332.1 to 237.6 ps) and saw net11493 under the threshold; the global route that ends the round read 462.3 ps at _36020_/A again (setup -66.6 ps and hold +1.8 ps as top_grt_14); the detailed route was stopped

@@ -154,7 +154,9 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
   stacks and moves listed line ends. The 2 slew misses (worst 452.9 ps at SS, and over the
   limit at TT and FF at one pin) are loads of BUFx2 placement buffers driving about 100 um of
   wire; the settle round's late slew repair, which reads placement estimates, did not size
-  them.
+  them. A trial that sized drivers on the parasitics that the settle round reads did not see
+  the worst net, which reads 462 ps only on the global route that ends the round (`top_grt_15`);
+  a slew repair after that route is the next step (`runs/pgdir_top_route_9.rst`).
 * Routing: the detailed route is bounded at eight iterations, since its ninth grew past
   46 GB. Its last violations on `top_route_9` were 12 M3 shapes against the grid's M2-to-M7
   stacks, which the ECO removes, and one M4 end-of-line spacing between two signal nets near
