@@ -344,3 +344,19 @@ round reads (``top_grt_15``, branch ``slew``) sized one inverter and saw net1149
 280 ps threshold: the net reads 462.3 ps only on the global route that ends the round. The
 next step is a slew repair after that route, on its own parasitics, with a second incremental
 route for the nets that it changes.
+
+A sizing pass after the round's last route (``top_grt_16``) sized seven drivers, among them
+``place11769`` (310.0 to 233.5 ps), but no size of ``place11493``'s flavour met the target on
+that route: the wire, not the driver, sets its slew. A stage after the route stage that reads
+the route stage's global route back from the database and repairs on it (``top_slew_3``, branch
+``slew``) buffered net11493 and two other nets with six buffers, and left no data pin over
+320 ps on the global route; its first run stopped its incremental route on GRT-0116
+(``top_slew_2``), and the second allowed congestion and wrote no congestion report. Its
+detailed route (``top_route_10``) ended at 36 violations. The stack ECO cleared 25 of them, and
+11 markers at six places were left: an M2 end-of-line spacing and four shorts between signal
+nets, on M2, M3 and M4, at x 11.8 to 14.7 um beside the first VSS strap near the west pins,
+and one recheck region at x 211.5 um. Route pass 7 (an M2 short) and route pass 9 (an M4
+end-of-line spacing) left their signal-to-signal violations in the same strip, so the strip
+beside the first VSS strap and its stacks, where the west input pins and their buffers crowd,
+is the cause to fix next; one wire edit a route does not scale to six. This route was not taken
+further.

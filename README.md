@@ -155,8 +155,11 @@ Each miss that a sign-off check sees stands in `signoff/pending` with its figure
   limit at TT and FF at one pin) are loads of BUFx2 placement buffers driving about 100 um of
   wire; the settle round's late slew repair, which reads placement estimates, did not size
   them. A trial that sized drivers on the parasitics that the settle round reads did not see
-  the worst net, which reads 462 ps only on the global route that ends the round (`top_grt_15`);
-  a slew repair after that route is the next step (`runs/pgdir_top_route_9.rst`).
+  the worst net, which reads 462 ps only on the global route that ends the round (`top_grt_15`).
+  A stage after the route stage that repairs on that route buffered the net (`top_slew_3`,
+  branch `slew`), but its detailed route left signal-to-signal violations at six places, five
+  of them in the strip beside the first VSS strap near the west pins where route passes 7 and
+  9 left theirs (`top_route_10`, `runs/pgdir_top_route_9.rst`).
 * Routing: the detailed route is bounded at eight iterations, since its ninth grew past
   46 GB. Its last violations on `top_route_9` were 12 M3 shapes against the grid's M2-to-M7
   stacks, which the ECO removes, and one M4 end-of-line spacing between two signal nets near
