@@ -346,8 +346,9 @@ next step is a slew repair after that route, on its own parasitics, with a secon
 route for the nets that it changes.
 
 A sizing pass after the round's last route (``top_grt_16``) sized seven drivers, among them
-``place11769`` (310.0 to 233.5 ps), but no size of ``place11493``'s flavour met the target on
-that route: the wire, not the driver, sets its slew. A stage after the route stage that reads
+``place11769`` (310.0 to 233.5 ps), but no size of ``place11493``'s flavour met the 240 ps
+target on that route with hold kept (which of the two bars stopped each size was not logged).
+A stage after the route stage that reads
 the route stage's global route back from the database and repairs on it (``top_slew_3``, branch
 ``slew``) buffered net11493 and two other nets with six buffers, and left no data pin over
 320 ps on the global route; its first run stopped its incremental route on GRT-0116

@@ -160,7 +160,7 @@ slice_eco_5,6_final,,,,,,,whole signoff run of the changed slice in the same bui
 top_signoff_13,6_final,1.7,0,1.2,,0,6529.3,"whole signoff run of the top of top_route_9 with the ECO of top_repair_18 (recorded): SIGNOFF OPEN pgdir_top 27 passed; open equiv rtl (tool rows) and electrical (2 slew pins at SS, worst 452.9 ps); setup +1.7 ps at SS and hold +1.2 ps at FF in both modes; routing drc lvs clean; IR 1.30% VSS 1.11% VDD; port skew 37.2 ps; power 184.7 mW; mutants 27 of 30 and 19 of 20"
 top_eco_signoff_9,6_final,1.7,0,1.2,,0,,whole run of pgdir_top-eco on the top of top_repair_18 with the slice of slice_eco_5 (recorded): SIGNOFF OPEN pgdir_top-eco 27 passed; the same open items as top_signoff_13; power 184.75 mW
 top_grt_15,5_1_grt,-66.6,-14117.3,1.8,0,,6583.4,trial of the route stage on branch slew (not merged): the settle round sized up each buffer or inverter that drove a pin over 280 ps on the parasitics it reads there; it sized one (_36178_ INVx2 to INVx6: 332.1 to 237.6 ps) and saw net11493 under the threshold; the global route that ends the round read 462.3 ps at _36020_/A again (setup -66.6 ps and hold +1.8 ps as top_grt_14); the detailed route was stopped
-top_grt_16,5_1_grt,-66.6,-14117.3,1.8,0,,6583.7,route stage of branch slew with a sizing pass after the settle round's last route (commit e431f3e): 7 BUFx2 or INVx2 drivers sized up (place11769 to BUFx5: 310.0 to 233.5 ps); place11493 left at 462.3 ps since no size of its flavour met the 240 ps target on that route
+top_grt_16,5_1_grt,-66.6,-14117.3,1.8,0,,6583.7,route stage of branch slew with a sizing pass after the settle round's last route (commit e431f3e): 7 BUFx2 or INVx2 drivers sized up (place11769 to BUFx5: 310.0 to 233.5 ps); place11493 left at 462.3 ps: no size of its flavour met the 240 ps target with hold kept on that route
 top_slew_2,5_1_slew,,,,,,,new stage reading the route stage's global route back from the database: repair_design on those parasitics inserted 6 buffers in 3 nets; the incremental global route then stopped with GRT-0116 (congestion); no database written
 top_slew_3,5_1_slew,-66.6,-14117.3,1.8,,,6584.3,"as top_slew_2 with the incremental route allowed congestion: no congestion report written; _36020_/A under 288 ps on the global route (462.3 before); 3 pins over 320 ps left, all clock buffer inputs of the leaf level (325.6 ps at most) that the extracted top has not read over the limit"
 top_route_10,5_route,,,,,36,,"detailed route of top_slew_3 bounded at iterations 0 to 7 (32706 10255 9165 1012 298 73 41 36 violations): the stack ECO clears 25 stacks at 25 markers and leaves 11 markers at 6 places: an M2 end-of-line spacing and 4 shorts between signal nets (M2 M3 M4) at x 11.8 to 14.7 um beside the first VSS strap near the west pins, and a recheck region at x 211.5 um; not taken further this session"
