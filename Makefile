@@ -222,12 +222,13 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	FLOW_THREADS=12 $(TOP_OPENROAD) flow/pgdir_top/detail_route.tcl > $(TOP)/5_route.log 2>&1 || (tail -20 $(TOP)/5_route.log; exit 1)
 
 # ECO on the routed database: the grid stacks that the router left signal wires against are
-# removed, the listed wire edits move line ends that the router left too close, then cells on
-# setup-violating paths are swapped for faster twins of one layout, timed on the routed top's
-# extracted wires; nothing is routed again
+# removed, the listed wire edits move line ends that the router left too close, repeaters cut the
+# long nets that the extracted route reads over the slew limit (only those nets, and any whose pin
+# the router then finds without access, are routed again), then cells on setup-violating paths are
+# swapped for faster twins of one layout, timed on the routed top's extracted wires
 $(TOP)/repair.sha256: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP)/reports/5_2_route_drc.rpt $(TOP_BASE) flow/pgdir_top/stack_eco.tcl \
-	  flow/pgdir_top/wire_eco.py flow/pgdir_top/wire_edits.txt \
+	  flow/pgdir_top/wire_eco.py flow/pgdir_top/wire_edits.txt flow/pgdir_top/slew_eco.tcl \
 	  flow/pgdir_top/extract.tcl flow/pgdir_top/repair_route.tcl flow/pgdir_top/apply_swaps.tcl $(SLICE_TIMING)
 
 $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
@@ -235,7 +236,11 @@ $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
 	$(TOP_OPENROAD) flow/pgdir_top/stack_eco.tcl > $(TOP)/5_2_stacks.log 2>&1 || (tail -20 $(TOP)/5_2_stacks.log; exit 1)
 	openroad -python -no_init -exit flow/pgdir_top/wire_eco.py flow/pgdir_top/wire_edits.txt $(TOP)/5_2_stacks.odb \
 	  $(TOP)/5_2_wires.odb $(TOP)/reports/5_2_wires.txt > $(TOP)/5_2_wires.log 2>&1 || (tail -20 $(TOP)/5_2_wires.log; exit 1)
-	$(TOP_OPENROAD) flow/pgdir_top/extract.tcl > $(TOP)/5_3_extract.log 2>&1 || (tail -20 $(TOP)/5_3_extract.log; exit 1)
+	EXTRACT_STAGE=5_2_wires EXTRACT_SPEF=5_2_wires.spef $(TOP_OPENROAD) flow/pgdir_top/extract.tcl \
+	  > $(TOP)/5_2_extract.log 2>&1 || (tail -20 $(TOP)/5_2_extract.log; exit 1)
+	FLOW_THREADS=8 $(TOP_OPENROAD) flow/pgdir_top/slew_eco.tcl > $(TOP)/5_2_slew.log 2>&1 || (tail -20 $(TOP)/5_2_slew.log; exit 1)
+	EXTRACT_STAGE=5_2_slew EXTRACT_SPEF=5_route.spef $(TOP_OPENROAD) flow/pgdir_top/extract.tcl \
+	  > $(TOP)/5_3_extract.log 2>&1 || (tail -20 $(TOP)/5_3_extract.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/apply_swaps.tcl > $(TOP)/5_3_apply.log 2>&1 || (tail -20 $(TOP)/5_3_apply.log; exit 1)
 

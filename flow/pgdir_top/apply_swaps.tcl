@@ -5,7 +5,7 @@
 # footprint and name stem, and that every net's wiring is as the detailed route left it.
 
 source flow/lib/common.tcl
-read_db $build/5_2_wires.odb
+read_db $build/5_2_slew.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -3,7 +3,7 @@
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
 set ::clock_tree_built 1
-top_load 5_2_wires
+top_load 5_2_slew
 set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
