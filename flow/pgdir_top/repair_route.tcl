@@ -393,9 +393,13 @@ proc eco_subtree_ports {inst} {
 set walk_moves 0
 set walk_tried {}
 for {set round 0} {$round < 100 && [worst_slack -max] < 0} {incr round} {
+  # Read the path's ends first, since the path object lapses at the first swap
   set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set start_clock [eco_end_clock_pin [get_property $path startpoint]]
-  set end_clock [eco_end_clock_pin [get_property $path endpoint]]
+  set path_start [get_property $path startpoint]
+  set path_end [get_property $path endpoint]
+  set path_ends "[get_full_name $path_start] to [get_full_name $path_end]"
+  set start_clock [eco_end_clock_pin $path_start]
+  set end_clock [eco_end_clock_pin $path_end]
   set launch_branch [expr {$start_clock ne "" ? [eco_clock_branch $start_clock] : {}}]
   set capture_branch [expr {$end_clock ne "" ? [eco_clock_branch $end_clock] : {}}]
   set candidates {}
@@ -437,7 +441,7 @@ for {set round 0} {$round < 100 && [worst_slack -max] < 0} {incr round} {
     eco_check_undone $wns $tns $hold "$name back to $master"
   }
   if {!$kept} {
-    puts "eco: walk stops at [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]: no clock cell of its branches helps"
+    puts "eco: walk stops at $path_ends: no clock cell of its branches helps"
     break
   }
 }
