@@ -266,7 +266,7 @@ Flat timing per instance
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
 to slice, slice to top, or inside the top. The top routed by run ``top_route_9``, with the
-ECO of run ``top_repair_18``, was timed with the base slice (``slice_signoff_10``) and with the
+ECO of run ``top_repair_20``, was timed with the base slice (``slice_signoff_10``) and with the
 changed slice (``slice_eco_5``).
 
 .. list-table:: Base design, worst slack per instance (ps)
@@ -279,13 +279,13 @@ changed slice (``slice_eco_5``).
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +167.5 (slice to top)
+     - +167.2 (slice to top)
      - +7.3 (inside)
      - +39.3 (inside)
      - +43.5 (inside)
      - +15.6 (inside)
    * - ``u_slice_ne``
-     - +91.4 (slice to top)
+     - +91.1 (slice to top)
      - +7.3 (inside)
      - +37.9 (inside)
      - +43.5 (inside)
@@ -303,9 +303,9 @@ changed slice (``slice_eco_5``).
      - +43.5 (inside)
      - +15.6 (inside)
    * - top
-     - +1.7
+     - +1.3
      - +1.2
-     - +12.0
+     - +11.9
      - +26.6
      - +5.1
 
@@ -325,7 +325,7 @@ changed slice (``slice_eco_5``).
      - +43.5 (inside)
      - +15.5 (inside)
    * - ``u_slice_ne``
-     - +95.0 (slice to top)
+     - +94.6 (slice to top)
      - +4.9 (inside)
      - +35.7 (inside)
      - +43.5 (inside)
@@ -343,22 +343,23 @@ changed slice (``slice_eco_5``).
      - +43.5 (inside)
      - +15.5 (inside)
    * - top
-     - +1.7
+     - +1.3
      - +1.2
-     - +12.0
+     - +11.9
      - +26.6
      - +5.1
 
 Setup and hold are met at every instance in both designs, modes and corners. The worst setup
-is inside the top, +1.7 ps at SS, on the paths from ``u_replay.head_q_valid`` that the routed
-top's clock walk closed (``runs/pgdir_top_route_9.rst``). Every slice instance meets setup by
+is inside the top, +1.3 ps at SS, on paths that the routed top's clock walk and threshold-voltage
+swaps closed (``runs/pgdir_top_route_9.rst``, ``runs/pgdir_top_slew_eco.rst``). Every slice instance meets setup by
 more than 90 ps.
 
 The script also measures the clock at the boundary: the mean arrival at the top's registers
 on slice paths against the slices' registers and against the slice clock pins, limit 30 ps.
 In the base design the four slices read +0.1 to +7.9 ps against their registers and +4.8 to
-+12.4 ps against their pins at SS, and +0.8 to +6.2 ps and +2.2 to +7.4 ps at FF; the changed
-design reads +0.0 to +8.1 ps and +3.1 to +11.1 ps at SS. All are within the limit.
++12.5 ps against their pins at SS, and +0.8 to +6.2 ps and +2.2 to +7.5 ps at FF; the changed
+design reads +0.0 to +8.1 ps and +3.1 to +11.1 ps at SS, and +0.7 to +6.4 ps and +0.7 to
++6.2 ps at FF. All are within the limit.
 
 The ECO and its spares
 ----------------------
@@ -461,39 +462,38 @@ databases with their extracted parasitics and the derates of the constraints:
      - +258.9
      - +131.4
      - +24.3
-   * - top, ``top_route_9`` with ``top_repair_18``
+   * - top, ``top_route_9`` with ``top_repair_20``
      - +510.2
-     - +1.7 (``u_replay.u_bank1`` write data)
+     - +2.5 (``u_replay.u_bank1`` write data)
      - +151.1
      - +13.5
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
 workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
-the top of ``top_route_9`` with the ECO of ``top_repair_18`` reads 184.7 mW in all (run
-``top_signoff_13``).
+the top of ``top_route_9`` with the ECO of ``top_repair_20`` reads 184.7 mW in all (run
+``top_signoff_15``).
 
 Open items
 ----------
 
-The top is not signed off, in either design. Its open items, each with its figure, are the
-rows of ``signoff/pending`` (runs ``top_signoff_13`` and ``top_eco_signoff_9``):
+The top signs off in the base design (``top_signoff_15``, ``SIGNOFF PASS pgdir_top``), and
+``signoff/pending`` is empty. The changed top's first release run (``top_eco_release_1``) failed on rtl against a stale copy
+of the changed RTL in its build folder; the release runs are repeated on a fresh copy.
 
-* Slew over 320 ps at 2 pins at SS, worst 452.9 ps, and at one of them at TT and FF, at
-  loads of BUFx2 placement buffers that drive about 100 um of wire. The ECO on the routed
-  top swaps cells for twins of one layout only and cannot size them.
-* The netlist comparisons see the 32 slice ``scan_in`` pins that the top's chains are
-  stitched through; the sign-off command cannot describe inserted scan on a hardened
-  block's pins (``tool:`` rows). The scan shift simulation stands in for them.
+Setup and hold are met at every corner in both modes, with little margin: +1.3 ps setup at SS
+and +1.2 ps hold at FF, after the routed top's ECO. Slew is met with 6.1 ps to spare: 313.9 ps
+at SS at ``place9436/A``. Routing, DRC and LVS are clean in both designs. The routed top's ECO
+removed 12 of the grid's M2-to-M7 stacks where the detailed route had left signal wires
+against them, moved one line end of ``net14915`` one M5 track west, off an M4 end-of-line
+spacing to ``u_pass_bus.stage_west_data[452]``, and put six BUFx4 repeaters on five long nets
+that had read over the slew limit, routing only those nets again (and one scan-enable net
+whose pin the router found without access); the static drop is 1.37% of the 1.5% limit.
 
-Setup and hold are met at every corner in both modes, with little margin: +1.7 ps setup at SS
-and +1.2 ps hold at FF, after the routed top's ECO. Routing, DRC and LVS are clean in both
-designs. The routed top's ECO removed 12 of the grid's M2-to-M7 stacks where the detailed
-route had left signal wires against them, and moved one line end of ``net14915`` one M5
-track west, off an M4 end-of-line spacing to ``u_pass_bus.stage_west_data[452]``; the static
-drop is 1.30% of the 1.5% limit.
+The netlist comparisons hold the slices' ``scan_in`` pins at 0 with ``scan_en``: they compare
+functional mode, and the scan shift simulation tests the chains through the slices.
 
 The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_top`` are
-those of this open layout, and the top's sign-off configurations name them under
+those of this layout, and the top's sign-off configurations name them under
 ``[[rebuilt]]``.
 
 The slice is signed off in both designs (``slice_signoff_10``, ``slice_eco_5``) and has no open

@@ -120,3 +120,32 @@ The changed synthesis has not been placed and routed, so ``equiv`` and ``rtl`` o
 netlist with the change, and the bench on that netlist, remain to be run. Until the command
 can name a hardened block's input pins as inserted, the 32 slice ``scan_in`` pins will
 fail both checks, and ``rtl`` may list undecided registers with them.
+
+The slice scan inputs held in functional mode
+---------------------------------------------
+
+``[[inserted]]`` takes only the top's ports under ``ports``, but its ``hold`` takes input
+ports and instance pins alike (``signoff help logic``, equiv and rtl). The whole runs of the
+final top of ``top_repair_20`` (``top_signoff_14`` and ``top_eco_signoff_10``) still failed
+both checks on the 32 slice ``scan_in`` pins, with ``u_regs.snoop_errors[0]`` and
+``u_snoop.current_page[27:26]`` undecided in ``rtl``.
+
+Both configurations of the top now hold ``u_slice_*/scan_in*`` at 0 beside ``scan_en``.
+This states functional mode for the stitched pins and no more: the flow drives them from the
+top's chains and lockup latches, the RTL from the previous slice's ``scan_out``, and with
+``scan_en`` at 0 the slice reads no ``scan_in``. The slice's own ``equiv`` and ``rtl`` checks
+show the last point, since they compare the slice with its ``scan_in`` ports free and
+``scan_en`` at 0 and pass (``slice_signoff_10``, ``slice_eco_5``). The scan paths themselves
+are not compared; ``scripts/scan_shift.sh`` tests them on the final netlists.
+
+On the same final top, ``signoff run --only equiv,rtl`` (``top_logic_try_1``) gave::
+
+  PASS  equiv        6 of 6 items passed, 33 s
+        note: compared only with scan_en = 0, u_slice_*/scan_in* = 0
+  PASS  rtl          6 of 6 items passed, 56 s
+        note: compared only with scan_en = 0, u_slice_*/scan_in* = 0
+
+The three undecided registers were proved once the pins were held: as the earlier table
+shows, they were undecided only while another point differed. The two ``tool:`` rows of each
+design were taken out of ``signoff/pending``, and the whole runs that followed are in
+``runs/runs.csv``.

@@ -164,3 +164,12 @@ top_grt_16,5_1_grt,-66.6,-14117.3,1.8,0,,6583.7,route stage of branch slew with 
 top_slew_2,5_1_slew,,,,,,,new stage reading the route stage's global route back from the database: repair_design on those parasitics inserted 6 buffers in 3 nets; the incremental global route then stopped with GRT-0116 (congestion); no database written
 top_slew_3,5_1_slew,-66.6,-14117.3,1.8,,,6584.3,"as top_slew_2 with the incremental route allowed congestion: no congestion report written; _36020_/A under 288 ps on the global route (462.3 before); 3 pins over 320 ps left, all clock buffer inputs of the leaf level (325.6 ps at most) that the extracted top has not read over the limit"
 top_route_10,5_route,,,,,36,,"detailed route of top_slew_3 bounded at iterations 0 to 7 (32706 10255 9165 1012 298 73 41 36 violations): the stack ECO clears 25 stacks at 25 markers and leaves 11 markers at 6 places: an M2 end-of-line spacing and 4 shorts between signal nets (M2 M3 M4) at x 11.8 to 14.7 um beside the first VSS strap near the west pins, and a recheck region at x 211.5 um; not taken further this session"
+top_slew_4,5_2_slew,,,,0,0,,"slew ECO stage (flow/pgdir_top/slew_eco.tcl) on the routed top of top_route_9 after its stack ECO and wire edit: 7 data pins over 320 ps at SS in 6 nets on the extracted route before the repair stage's swaps (worst 477.0 ps at _36020_/A); 6 BUFx4 SL repeaters in 5 nets at most 0.7 um from their guide places; _17122_ (65.3 um) given no repeater but its wire taken up and routed again; the first route attempt stopped on DRT-1231 at u_snoop.snoop_tag[627] pin SE of the untouched net272, which was routed again too; the second read 288 19 13 and 0 violations in iterations 0 to 3 (12 min 10 s at 8 threads; peak 22.1 GB); no antenna violation"
+top_repair_19,5_3_repaired,,,,,,,"make of commit b71e3b9 on top_route_9: the slew stage repeated top_slew_4's report line for line; the repair stage's clock walk stopped at -0.4 ps and its closing message read a lapsed path object: the timer aborted (sta::Path::prevArc); no database written"
+top_repair_20,5_3_repaired,1.3,0.0,1.2,,,,"make of commit ffa6359 on top_route_9: slew stage as top_slew_4 (same report); extracted setup -61.7 ps before the swaps; -30.0 after the data cells' swaps; -14.2 after 41 leaf skew swaps; -0.4 after 10 clock cells of the walk; +1.3 after the second swaps; hold +1.2 ps; slew 2 pins over 320 ps before the SL twins and none after; 669 swaps; the flow's read of 6_final: worst slew 313.9 ps at place9436/A (4 pins over 300 ps)"
+top_signoff_14,6_final,1.3,0,1.2,,0,6529.9,"whole signoff run of top_repair_20 (recorded): SIGNOFF OPEN pgdir_top 28 passed; open equiv and rtl (the tool rows, the 32 slice scan_in pins; rtl also 3 registers undecided); electrical passes (13 of 13); slack routing drc lvs ir gatesim mutants levels pass; power 184.685 mW"
+top_eco_signoff_10,6_final,1.3,0,1.2,,0,,"whole run of pgdir_top-eco on the top of top_repair_20 with the slice of slice_eco_5 (recorded): SIGNOFF OPEN pgdir_top-eco 28 passed; open equiv and rtl as top_signoff_14"
+top_logic_try_1,6_final,,,,,,,"signoff run --only equiv,rtl of pgdir_top on top_repair_20 with the [[inserted]] entry holding u_slice_*/scan_in* at 0 beside scan_en: equiv 6 of 6 in 33 s and rtl 6 of 6 in 56 s, both passing with nothing undecided; the command noted that nothing failed under the two pending rows"
+top_signoff_15,6_final,1.3,0,1.2,,0,6529.9,"whole signoff run of top_repair_20 (recorded) with the slices' scan_in pins held at 0 in the [[inserted]] entry and signoff/pending empty: SIGNOFF PASS pgdir_top 30 passed; setup +1.3 ps at SS and hold +1.2 ps at FF in both modes; worst slew 313.9 ps at SS (place9436/A); IR 1.37% VSS 1.11% VDD; port skew 37.2 ps; register latency 408.1 ps (clk) and 446.4 ps (ring_clk) at SS; power 184.7 mW; mutants 27 of 30 and 19 of 20; coverage 99.8% and 99.1%"
+slice_eco_release_1,6_final,,,,,,,"signoff run --release of the changed slice in the build folder of top_repair_20 (its layout that of slice_eco_3): SIGNOFF PASS pgdir_slice-eco 31 passed; a first start with --record beside --release stopped with SIGNOFF ERROR (releases compare figures with the record)"
+top_eco_release_1,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on top_repair_20: SIGNOFF FAIL on rtl (1723 of 6798 registers differ; 174 registers of the RTL without partner): the build folder's copy of the changed RTL (build/eco/rtl) dated from before the ingress change of commit c0a4986, since the changed top had been built with make -o on the changed slice's files; the pending row pgdir_top-eco:rtl had covered the same failure in top_eco_signoff_10 (1734 registers differ), and top_eco_signoff_8 and top_eco_signoff_9 read the same copy in this build folder; make eco-rtl then copied the RTL again, changing only pgdir_top_ingress.v"

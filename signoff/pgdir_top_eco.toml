@@ -78,9 +78,13 @@ built = "build/pgdir_top_eco/views/pgdir_top_*.latency"
 committed = "handoff/eco/pgdir_top/pgdir_top.budget"
 built = "build/budgets/eco/pgdir_top/pgdir_top.budget"
 
-# scan flops are swapped and the top's chains stitched through the slices after global placement
+# scan flops are swapped and the top's chains stitched through the slices after global placement.
+# The flow drives each slice's scan_in pins from the top's chains and lockup latches, where the
+# RTL chains the slices one after another. They are held at 0 for the comparison: with scan_en
+# at 0 the slice reads no scan_in, which the slice's own equiv and rtl checks prove, since they
+# compare it with scan_in free.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's chains, with lockup latches, after global placement"

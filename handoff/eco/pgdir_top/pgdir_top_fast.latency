@@ -1,1 +1,1 @@
-255.0
+254.9

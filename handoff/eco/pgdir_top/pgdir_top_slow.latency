@@ -1,1 +1,1 @@
-373.8
+373.7

@@ -1,1 +1,1 @@
-298.0
+297.9
