@@ -476,9 +476,10 @@ the top of ``top_route_9`` with the ECO of ``top_repair_20`` reads 184.7 mW in a
 Open items
 ----------
 
-The top signs off in the base design (``top_signoff_15``, ``SIGNOFF PASS pgdir_top``), and
-``signoff/pending`` is empty. The changed top's first release run (``top_eco_release_1``) failed on rtl against a stale copy
-of the changed RTL in its build folder; the release runs are repeated on a fresh copy.
+The top signs off in the base design (``top_signoff_15``, ``SIGNOFF PASS pgdir_top``) and
+passes the release run in the changed design (``top_eco_release_3``, ``SIGNOFF PASS
+pgdir_top-eco``), and ``signoff/pending`` is empty. No sign-off check fails; what follows
+are the margins that remain.
 
 Setup and hold are met at every corner in both modes, with little margin: +1.3 ps setup at SS
 and +1.2 ps hold at FF, after the routed top's ECO. Slew is met with 6.1 ps to spare: 313.9 ps
@@ -496,6 +497,7 @@ The top's text views under ``handoff/base/pgdir_top`` and ``handoff/eco/pgdir_to
 those of this layout, and the top's sign-off configurations name them under
 ``[[rebuilt]]``.
 
-The slice is signed off in both designs (``slice_signoff_10``, ``slice_eco_5``) and has no open
-item. Its hold at FF, +7.4 ps base and +4.9 ps changed alone, reads +7.3 and +4.9 ps inside
+The slice is signed off in both designs (``slice_signoff_10``, ``slice_eco_5``, and the release
+run ``slice_eco_release_2``) and has no open item. Its hold at FF, +7.4 ps base and +4.9 ps
+changed alone, reads +7.3 and +4.9 ps inside
 each instance in flat timing.

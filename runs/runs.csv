@@ -173,3 +173,5 @@ top_logic_try_1,6_final,,,,,,,"signoff run --only equiv,rtl of pgdir_top on top_
 top_signoff_15,6_final,1.3,0,1.2,,0,6529.9,"whole signoff run of top_repair_20 (recorded) with the slices' scan_in pins held at 0 in the [[inserted]] entry and signoff/pending empty: SIGNOFF PASS pgdir_top 30 passed; setup +1.3 ps at SS and hold +1.2 ps at FF in both modes; worst slew 313.9 ps at SS (place9436/A); IR 1.37% VSS 1.11% VDD; port skew 37.2 ps; register latency 408.1 ps (clk) and 446.4 ps (ring_clk) at SS; power 184.7 mW; mutants 27 of 30 and 19 of 20; coverage 99.8% and 99.1%"
 slice_eco_release_1,6_final,,,,,,,"signoff run --release of the changed slice in the build folder of top_repair_20 (its layout that of slice_eco_3): SIGNOFF PASS pgdir_slice-eco 31 passed; a first start with --record beside --release stopped with SIGNOFF ERROR (releases compare figures with the record)"
 top_eco_release_1,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on top_repair_20: SIGNOFF FAIL on rtl (1723 of 6798 registers differ; 174 registers of the RTL without partner): the build folder's copy of the changed RTL (build/eco/rtl) dated from before the ingress change of commit c0a4986, since the changed top had been built with make -o on the changed slice's files; the pending row pgdir_top-eco:rtl had covered the same failure in top_eco_signoff_10 (1734 registers differ), and top_eco_signoff_8 and top_eco_signoff_9 read the same copy in this build folder; make eco-rtl then copied the RTL again, changing only pgdir_top_ingress.v"
+slice_eco_release_2,6_final,,,,,,,"signoff run --release of the changed slice after make eco-rtl copied the changed RTL again (only pgdir_top_ingress.v changed in the copy): SIGNOFF PASS pgdir_slice-eco 31 passed"
+top_eco_release_2,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on the fresh copy of the changed RTL, started beside slice_eco_release_2: equiv and rtl pass (6 of 6 each); SIGNOFF FAIL on levels (no run of the slice's own had judged its GDS) and record (power 49.753 mW against 184.75 recorded): it read no slice verdict and no slice power, since slice_eco_release_2, started ten seconds before it and run beside it, had emptied the slice's report folder"

@@ -8,14 +8,17 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_9`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_9` with the ECO of `top_repair_20`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
 
 ## Status
 
-Both levels of the base design sign off, and the changed design is released at both levels.
+Release 1.0: both levels of the base design sign off, and the changed design, the base with
+the late victim-rule change, passes the release runs at both levels. The release is the RTL,
+flow and sign-off configuration of commit 5e8b5e7; later commits add records only. The
+release notes are in `doc/release_notes.rst`.
 
 * Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_10`, recorded in
   `runs/signoff.csv`), on the layout of `slice_signoff_8`. That layout was built by
@@ -25,25 +28,25 @@ Both levels of the base design sign off, and the changed design is released at b
 * Changed slice, the late victim-rule change made as an ECO on that routed slice:
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_5`, on the layout of
   `slice_eco_3`, recorded; the ECO is described in `runs/slice_eco.rst`), and the release run
-  `signoff run --release` of it, `SIGNOFF PASS pgdir_slice-eco: 31 passed` (run
-  `slice_eco_release_1`).
+  `signoff run --release`, `SIGNOFF PASS pgdir_slice-eco: 31 passed` (run
+  `slice_eco_release_2`).
 * Top: `SIGNOFF PASS pgdir_top: 30 passed` (run `top_signoff_15`, recorded), the first sign-off
   of the base design at both levels. It is the build of route pass 9 (`top_route_9`) with the
   routed top's ECO of `top_repair_20`: grid stacks removed, one line end moved, repeaters on
-  six long nets routed again by the new slew stage, and threshold-voltage swaps with the clock
+  five long nets routed again by the new slew stage, and threshold-voltage swaps with the clock
   walk (`runs/pgdir_top_route_9.rst`, `runs/pgdir_top_slew_eco.rst`). Setup is +1.3 ps at SS
   and hold +1.2 ps at FF in both modes; the worst slew is 313.9 ps at SS against 320 ps.
   The netlist comparisons pass since the slices' stitched scan inputs are held in
   functional mode (`runs/pgdir_top_logic_checks.rst`). `signoff/pending` is empty.
-* Changed top (`pgdir_top-eco`, the same routed top with the changed slice's views): its first
-  release run, `top_eco_release_1`, ended `SIGNOFF FAIL pgdir_top-eco` on rtl (and then on
-  levels): the build folder's copy of the changed RTL was older than the ingress change of
-  commit c0a4986, because the changed top had been built with `make -o` on the changed
-  slice's files, and the pending row of that check had hidden the same failure in the
-  runs of the changed top since that change (1,734 registers differ in
-  `top_eco_signoff_10`). The copy was made again (`make eco-rtl`, only
-  `pgdir_top_ingress.v` changed), and the release runs of the changed slice and top are run
-  again on it.
+* Changed top (`pgdir_top-eco`, the same routed top with the changed slice's views): the
+  release run `SIGNOFF PASS pgdir_top-eco: 31 passed` (run `top_eco_release_3`). Two release
+  runs before it failed and are recorded in `runs/runs.csv`: `top_eco_release_1` on rtl,
+  because the build folder's copy of the changed RTL was older than the ingress change of
+  commit c0a4986 (the changed top had been built with `make -o` on the changed slice's
+  files, and the pending row of that check had hidden the same failure in
+  `top_eco_signoff_10`, 1,734 registers differing); `top_eco_release_2` on levels and power,
+  since it ran beside the changed slice's release run, which had emptied the slice's report
+  folder.
 * Flat timing of both levels (`scripts/flat_timing.sh`) passes in both modes at SS and FF for
   every instance of both designs: no negative slack (+1.3 ps inside the top at SS), and the
   boundary clock within 30 ps at all four slices (+0.0 to +12.5 ps at SS). The scan shift
