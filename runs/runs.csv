@@ -175,3 +175,5 @@ slice_eco_release_1,6_final,,,,,,,"signoff run --release of the changed slice in
 top_eco_release_1,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on top_repair_20: SIGNOFF FAIL on rtl (1723 of 6798 registers differ; 174 registers of the RTL without partner): the build folder's copy of the changed RTL (build/eco/rtl) dated from before the ingress change of commit c0a4986, since the changed top had been built with make -o on the changed slice's files; the pending row pgdir_top-eco:rtl had covered the same failure in top_eco_signoff_10 (1734 registers differ), and top_eco_signoff_8 and top_eco_signoff_9 read the same copy in this build folder; make eco-rtl then copied the RTL again, changing only pgdir_top_ingress.v"
 slice_eco_release_2,6_final,,,,,,,"signoff run --release of the changed slice after make eco-rtl copied the changed RTL again (only pgdir_top_ingress.v changed in the copy): SIGNOFF PASS pgdir_slice-eco 31 passed"
 top_eco_release_2,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on the fresh copy of the changed RTL, started beside slice_eco_release_2: equiv and rtl pass (6 of 6 each); SIGNOFF FAIL on levels (no run of the slice's own had judged its GDS) and record (power 49.753 mW against 184.75 recorded): it read no slice verdict and no slice power, since slice_eco_release_2, started ten seconds before it and run beside it, had emptied the slice's report folder"
+top_eco_release_3,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on top_repair_20 with the changed slice of slice_eco_release_2, run alone: SIGNOFF PASS pgdir_top-eco 31 passed; equiv and rtl pass with the slices' scan_in pins held at 0; power and the other recorded figures within the record"
+make_signoff_2,6_final,1.3,0,1.2,,0,6529.9,"make signoff from a clean clone of commit b71e3b9 with an empty build folder (ffa6359 and 5e8b5e7 reached the checkout before the steps that read them): 14 passed 0 failed in 4 h 18 min; all four whole runs SIGNOFF PASS with the recorded figures unchanged; route pass 9 repeated with a byte-equal marker report; the slew stage's report the 669 swaps and the top's hand-off views byte for byte as in top_repair_20; flat timing per instance as recorded (runs/make_signoff_2.rst)"

@@ -51,8 +51,13 @@ release notes are in `doc/release_notes.rst`.
   every instance of both designs: no negative slack (+1.3 ps inside the top at SS), and the
   boundary clock within 30 ps at all four slices (+0.0 to +12.5 ps at SS). The scan shift
   simulation passes on the final netlists of both designs (48 segments each).
-* The whole build has not yet been repeated by `make signoff` from a clean checkout of the
-  commit that these figures come from; the last such run is `make_signoff_1`.
+* `make signoff` from a clean checkout with an empty build folder built both designs at both
+  levels and ended `14 passed, 0 failed` in 4 h 18 min (`runs/make_signoff_2.rst`). All four
+  whole runs signed off, and their figures equal the recorded ones. The detailed route, the
+  slew stage, the swaps and the top's hand-off views came out byte for byte as in the build
+  that the figures above come from. It started from commit b71e3b9; the repair-stage fix
+  ffa6359 and the configurations of 5e8b5e7 reached the checkout before the steps that read
+  them.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
 change after it names the report, review finding or failing test that calls for it; one
@@ -66,11 +71,10 @@ of each run that decided something in `runs/*.rst`. Sign-off figures are those r
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
 The slice figures come from the clean build at commit 96697bd and the top figures from the
-build made by `make top-gds top-views top-eco`: the RTL and flow of commit 46c9f62 through
+build made by `make top-gds top-views top-eco`, which `make signoff` from a clean checkout
+repeated (`runs/make_signoff_2.rst`): the RTL and flow of commit 46c9f62 through
 the detailed route (run `top_route_9`), and the ECO stage on the routed top of commit ffa6359
-(run `top_repair_20`), which the top's RTL and flow files still match. That top has not been
-rebuilt from a clean checkout; the top of route pass 8 was, byte for byte (run
-`top_repro_1`, `runs/pgdir_top_route_8.rst`).
+(run `top_repair_20`), which the top's RTL and flow files still match.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
