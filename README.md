@@ -31,7 +31,7 @@ release notes are in `doc/release_notes.rst`.
   `signoff run --release`, `SIGNOFF PASS pgdir_slice-eco: 31 passed` (run
   `slice_eco_release_2`).
 * Top: `SIGNOFF PASS pgdir_top: 30 passed` (run `top_signoff_15`, recorded), the first sign-off
-  of the base design at both levels. It is the build of route pass 9 (`top_route_9`) with the
+  of the base design at both levels, at commit 5e8b5e7. It is the build of route pass 9 (`top_route_9`) with the
   routed top's ECO of `top_repair_20`: grid stacks removed, one line end moved, repeaters on
   five long nets routed again by the new slew stage, and threshold-voltage swaps with the clock
   walk (`runs/pgdir_top_route_9.rst`, `runs/pgdir_top_slew_eco.rst`). Setup is +1.3 ps at SS
