@@ -2,7 +2,7 @@
   "top": "pgdir_slice",
   "files": ["rtl/pgdir_slice*.v", "rtl/pgdir_sram_*.v", "rtl/pgdir_reg_node.v", "rtl/pgdir_clock_gate.v", "rtl/pgdir_sync.v", "rtl/pgdir_reset_sync.v"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pgdir_tb",

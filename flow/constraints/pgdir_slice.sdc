@@ -8,11 +8,15 @@ if {$mode ni {func shift}} {
   error "pgdir_slice.sdc: unknown mode $mode"
 }
 
-# Core clock
+# Core clock. The layout of release 1.0 was built with a 1,000 ps clock and is kept for the
+# 1.05 GHz grade, which it meets with about 80 ps to spare, so the flow's stages still read
+# that period and only sign-off and the top read 952 ps.
 if {$mode eq "shift"} {
   set period 10000
-} else {
+} elseif {[info exists ::env(FLOW_STAGE)]} {
   set period 1000
+} else {
+  set period 952
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
