@@ -320,7 +320,11 @@ ci-top: $(TOP)/1_synth.v
 ECO := build/eco
 .PHONY: eco-rtl eco-synth eco eco-views top-eco
 
-$(ECO)/rtl/pgdir_slice_sharer.v: eco/victim_rule.patch $(wildcard rtl/*.v)
+$(ECO)/rtl.sha256: FORCE
+	@mkdir -p $(ECO)
+	@$(STAMP) $@ eco/victim_rule.patch $(sort $(wildcard rtl/*.v))
+
+$(ECO)/rtl/pgdir_slice_sharer.v: $(ECO)/rtl.sha256
 	@echo "make: changed RTL in $(ECO)/rtl"
 	rm -rf $(ECO)/rtl
 	mkdir -p $(ECO)
@@ -329,8 +333,14 @@ $(ECO)/rtl/pgdir_slice_sharer.v: eco/victim_rule.patch $(wildcard rtl/*.v)
 
 eco-rtl: $(ECO)/rtl/pgdir_slice_sharer.v
 
-# Synthesis of the changed slice, the netlist that the ECO's equivalence check reads
-$(ECO)/1_synth.v: $(ECO)/rtl/pgdir_slice_sharer.v flow/lib/synth.tcl $(BLOCK_SETUP)
+# Synthesis of the changed slice, the netlist that the ECO's equivalence check reads. The stamp
+# lists the patched files when it runs, since they do not exist yet when make reads this file.
+ECO_RTL_FILES = $$($(PYTHON) scripts/design_files.py designs/pgdir_slice_eco.json)
+
+$(ECO)/synth.sha256: $(ECO)/rtl/pgdir_slice_sharer.v FORCE
+	@$(STAMP) $@ $(ECO_RTL_FILES) flow/lib/synth.tcl $(BLOCK_SETUP)
+
+$(ECO)/1_synth.v: $(ECO)/synth.sha256
 	@echo "make: synthesis of the changed pgdir_slice"
 	DESIGN=pgdir_slice SYNTH_OUT=$@ RTL_FILES="$$($(PYTHON) scripts/design_files.py designs/pgdir_slice_eco.json)" \
 	  yosys -c flow/lib/synth.tcl > $(ECO)/1_synth.log 2>&1 || (tail -20 $(ECO)/1_synth.log; exit 1)
@@ -338,11 +348,17 @@ $(ECO)/1_synth.v: $(ECO)/rtl/pgdir_slice_sharer.v flow/lib/synth.tcl $(BLOCK_SET
 eco-synth: $(ECO)/1_synth.v
 
 # The change made from the spares on the routed base, then its GDS
-$(ECO)/6_final.odb: $(ECO)/1_synth.v $(BUILD)/6_final.odb flow/pgdir_slice/eco.tcl flow/lib/common.tcl $(BLOCK_SETUP) $(SDC)
+$(ECO)/eco.sha256: $(ECO)/1_synth.v $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(ECO)/1_synth.v $(BUILD)/6_final.odb flow/pgdir_slice/eco.tcl flow/lib/common.tcl $(BLOCK_SETUP) $(SDC)
+
+$(ECO)/6_final.odb: $(ECO)/eco.sha256
 	@echo "make: ECO of pgdir_slice"
 	ECO_OUT=$(ECO) $(OPENROAD) flow/pgdir_slice/eco.tcl > $(ECO)/6_final.log 2>&1 || (tail -20 $(ECO)/6_final.log; exit 1)
 
-$(ECO)/6_final.gds: $(ECO)/6_final.odb
+$(ECO)/gds.sha256: $(ECO)/6_final.odb FORCE
+	@$(STAMP) $@ $(ECO)/6_final.odb
+
+$(ECO)/6_final.gds: $(ECO)/gds.sha256
 	@echo "make: GDS of the changed pgdir_slice"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO)
@@ -357,8 +373,11 @@ eco: $(ECO)/6_final.gds
 # Views of the changed slice, one corner a session: the block's view script, run in a folder
 # where build/pgdir_slice stands for the ECO's folder
 ECO_VIEWS := $(ECO)/views
-$(ECO_VIEWS)/pgdir_slice_slow.lib: $(ECO)/6_final.odb flow/lib/views.tcl flow/lib/common.tcl \
-  flow/pgdir_slice/setup.tcl flow/constraints/pgdir_slice.sdc
+$(ECO)/views.sha256: $(ECO)/6_final.odb FORCE
+	@$(STAMP) $@ $(ECO)/6_final.odb $(ECO)/6_final.spef flow/lib/views.tcl flow/lib/common.tcl \
+	  flow/pgdir_slice/setup.tcl flow/constraints/pgdir_slice.sdc
+
+$(ECO_VIEWS)/pgdir_slice_slow.lib: $(ECO)/views.sha256
 	rm -rf $(ECO)/viewrun $(ECO_VIEWS)
 	mkdir -p $(ECO)/viewrun/build $(ECO_VIEWS)
 	ln -s $(CURDIR)/flow $(ECO)/viewrun/flow
@@ -376,7 +395,11 @@ eco-views: $(ECO_VIEWS)/pgdir_slice_slow.lib
 # The top with the changed slice: the top's own layout as it is, its GDS merged with the
 # changed slice's GDS
 TOP_ECO := build/pgdir_top_eco
-$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO)/6_final.gds scripts/merge_gds.py
+$(TOP_ECO)/gds.sha256: $(TOP)/6_final.gds $(ECO)/6_final.gds FORCE
+	@mkdir -p $(TOP_ECO)
+	@$(STAMP) $@ $(TOP)/6_top_only.gds $(ECO)/6_final.gds scripts/merge_gds.py
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/gds.sha256
 	@echo "make: GDS of pgdir_top with the changed slice"
 	@mkdir -p $(TOP_ECO)
 	klayout -zz -rd top_gds=$(TOP)/6_top_only.gds -rd block_gds=$(ECO)/6_final.gds \
@@ -385,7 +408,13 @@ $(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO)/6_final.gds scripts/merge_gds.
 	mv $(TOP_ECO)/6_final.tmp.gds $@
 
 # The changed top's timing views: the top's layout with the changed slice's views
-$(TOP_ECO)/views/pgdir_top_slow.lib: $(TOP)/6_final.odb $(ECO_VIEWS)/pgdir_slice_slow.lib flow/pgdir_top/views.tcl
+ECO_SLICE_VIEWS = $(ECO_VIEWS)/pgdir_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/pgdir_slice_$(corner).lib)
+
+$(TOP_ECO)/views.sha256: $(TOP)/6_final.odb $(ECO_VIEWS)/pgdir_slice_slow.lib FORCE
+	@mkdir -p $(TOP_ECO)
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_BASE) flow/pgdir_top/views.tcl $(ECO_SLICE_VIEWS)
+
+$(TOP_ECO)/views/pgdir_top_slow.lib: $(TOP_ECO)/views.sha256
 	@mkdir -p $(TOP_ECO)/views
 	cp flow/constraints/pgdir_top.sdc $(TOP_ECO)/views/pgdir_top.sdc
 	cp $(TOP)/6_final.spef $(TOP_ECO)/views/pgdir_top.spef
