@@ -96,7 +96,9 @@ final: $(BUILD)/6_final.odb
 
 # GDS streamed from the final DEF with the platform's layer map, cells kept as instances.
 # KLayout finds the LEF files relative to the DEF's folder, so the technology file is
-# written there.
+# written there. The streamed file is written again with zero time stamps, because the
+# streamer writes the build's date into every library and structure record and a rebuild of
+# the same layout would otherwise hash differently.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS := L R SL
 GDS_MACROS := fakeram_256x64 fakeram_256x128
@@ -106,7 +108,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/gds.sha256: $(BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ $(BUILD)/6_final.odb
+	@$(STAMP) $@ $(BUILD)/6_final.odb scripts/gds_fixed_time.py
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.sha256
 	@echo "make: GDS of $(DESIGN)"
@@ -116,6 +118,8 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha256
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.tmp.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 || (tail -20 $(BUILD)/6_gds.log; exit 1)
+	klayout -zz -rd gds=$(BUILD)/6_final.tmp.gds -r scripts/gds_fixed_time.py >> $(BUILD)/6_gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/6_gds.log; exit 1)
 	mv $(BUILD)/6_final.tmp.gds $@
 
 gds: $(BUILD)/6_final.gds
@@ -252,14 +256,15 @@ $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"
 	$(TOP_OPENROAD) flow/pgdir_top/final.tcl > $(TOP)/6_final.log 2>&1 || (tail -20 $(TOP)/6_final.log; exit 1)
 
-# GDS of the top, streamed with the slice as an empty cell, then merged with the slice's GDS;
-# the register files have no layout
+# GDS of the top, streamed with the slice as an empty cell and written again with zero time
+# stamps as the slice's is, then merged with the slice's GDS; the register files have no layout
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(abspath $(SLICE_VIEWS))/pgdir_slice.lef
 
 $(TOP)/gds.sha256: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb build/pgdir_slice/6_final.gds $(SLICE_VIEWS)/pgdir_slice.lef scripts/merge_gds.py
+	@$(STAMP) $@ $(TOP)/6_final.odb build/pgdir_slice/6_final.gds $(SLICE_VIEWS)/pgdir_slice.lef scripts/merge_gds.py \
+	  scripts/gds_fixed_time.py
 
 $(TOP)/6_final.gds: $(TOP)/gds.sha256
 	@echo "make: GDS of pgdir_top"
@@ -269,6 +274,8 @@ $(TOP)/6_final.gds: $(TOP)/gds.sha256
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
 	  -rd out_file=$(TOP)/6_top_only.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || (tail -20 $(TOP)/6_gds.log; exit 1)
+	klayout -zz -rd gds=$(TOP)/6_top_only.gds -r scripts/gds_fixed_time.py >> $(TOP)/6_gds.log 2>&1 \
+	  || (tail -20 $(TOP)/6_gds.log; exit 1)
 	klayout -zz -rd top_gds=$(TOP)/6_top_only.gds -rd block_gds=build/pgdir_slice/6_final.gds \
 	  -rd block_cell=pgdir_slice -rd out_gds=$(TOP)/6_final.tmp.gds -r scripts/merge_gds.py >> $(TOP)/6_gds.log 2>&1 \
 	  || (tail -20 $(TOP)/6_gds.log; exit 1)
@@ -356,7 +363,7 @@ $(ECO)/6_final.odb: $(ECO)/eco.sha256
 	ECO_OUT=$(ECO) $(OPENROAD) flow/pgdir_slice/eco.tcl > $(ECO)/6_final.log 2>&1 || (tail -20 $(ECO)/6_final.log; exit 1)
 
 $(ECO)/gds.sha256: $(ECO)/6_final.odb FORCE
-	@$(STAMP) $@ $(ECO)/6_final.odb
+	@$(STAMP) $@ $(ECO)/6_final.odb scripts/gds_fixed_time.py
 
 $(ECO)/6_final.gds: $(ECO)/gds.sha256
 	@echo "make: GDS of the changed pgdir_slice"
@@ -366,6 +373,8 @@ $(ECO)/6_final.gds: $(ECO)/gds.sha256
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(ECO)/6_final.tmp.gds \
 	  -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/6_gds.log 2>&1 || (tail -20 $(ECO)/6_gds.log; exit 1)
+	klayout -zz -rd gds=$(ECO)/6_final.tmp.gds -r scripts/gds_fixed_time.py >> $(ECO)/6_gds.log 2>&1 \
+	  || (tail -20 $(ECO)/6_gds.log; exit 1)
 	mv $(ECO)/6_final.tmp.gds $@
 
 eco: $(ECO)/6_final.gds

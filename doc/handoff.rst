@@ -26,7 +26,8 @@ named after its level.
    * - ``LEVEL.gds``
      - final layout, with the standard cells as instances of the kit's GDS. The arrays have
        no layout in the kit and stand as empty cells. The top's GDS contains the slice's
-       GDS of the same design.
+       GDS of the same design. The dates in the library and structure records are zero, so
+       a rebuild of the same layout gives the same file byte for byte.
    * - ``LEVEL.lef``
      - abstract of the outline, the pins and the blocked layers
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``

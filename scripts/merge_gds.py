@@ -29,5 +29,10 @@ layout.read(block_gds, options)
 placeholder = layout.cell(block_cell)
 if placeholder is None or placeholder.bbox().empty():
     raise SystemExit(f"merge_gds: {block_cell} is empty after the merge")
-layout.write(out_gds)
+
+# Write zero dates in BGNLIB and BGNSTR, so that two builds of one layout give the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"merge_gds: wrote {out_gds} with {block_cell} from {block_gds}")
