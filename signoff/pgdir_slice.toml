@@ -30,11 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
 
-# the top keeps 600 ps of each cycle outside the slice and leaves 400 ps inside
+# the slice keeps 400 ps of each cycle inside, so the top has 552 ps of the 952 ps cycle outside
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.552]
+output_ns = [0.0, 0.552]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
