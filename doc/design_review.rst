@@ -151,3 +151,70 @@ The first review also checked the following and found them sound: the 32-bit way
 read into the ECC stage (about 0.55 ns of 0.97 ns), the spine's track count, the pin
 counts of the east and west edges, the split of the drop budget, and the locked periods,
 uncertainties, port budgets, layers and goals.
+
+Speed grade review
+------------------
+
+The plan of the 1.05 GHz speed grade (release 1.1) was reviewed once against the
+requirements, the plan and the records of release 1.0, and the plan was fixed where the
+table says so. Each RTL change made for the grade is reviewed on its own before it is
+merged, and its findings are kept in the run record of its attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A shorter clock trunk does not reach the worst path of release 1.0
+       (``u_replay.head_q_valid`` into ``u_replay.slot_key``, launched at 481.5 ps and
+       captured at 388.9 ps at SS with 28.4 ps of common-path credit). About 284 ps of the
+       tree is shared, so the 64 ps of skew lies in the branches below the split, and a
+       lower trunk also moves the slices' registers against the boundary limit.
+     - serious
+     - The grade works on the launch-to-capture skew and the depth of the replay head and
+       key-match paths, judged at the clock stage, and keeps the boundary within 30 ps.
+     - clock stage records of the grade's attempts; flat timing at 952 ps (not yet run)
+   * - SG-2
+     - The locked bench runs ``ring_clk`` at four core periods. At 952 ps it runs the ring
+       at 3.808 ns, 4.8% faster than a 4.0 ns SDC, and sign-off runs each clock at its
+       stated period within 1%, so the top cannot pass.
+     - serious
+     - The SDC and the design files time ``ring_clk`` at 3,808 ps in func. The ring ports
+       keep their 1.6 ns budget.
+     - bench runs of the grade's attempts at 952 ps; a whole top run at 952 ps (not yet run)
+   * - SG-3
+     - Setting 952 ps in the slice's flow lays the released slice out again and moves the
+       late change onto a new base, whose hold at FF (+4.9 ps) must then be shown again in
+       four contexts, though the slice meets 952 ps with about 80 ps to spare.
+     - moderate
+     - The slice's flow stages keep reading the 1,000 ps clock of release 1.0, and
+       sign-off, the views and the top read 952 ps. The slice keeps 400 ps inside its pins
+       at either period. A rebuild from a clean build folder gave the release's slice and
+       changed slice views byte for byte.
+     - ``slice_signoff_11``, ``slice_eco_6``
+   * - SG-4
+     - No cycle or mutant is left to spend: idle latency is 11 of 11 cycles, throughput
+       2,000 of 1,995, the credit loop six cycles against a three-entry queue, and the top's
+       mutants 27 of 30 against 26. A register in the key-match loop halves a channel's
+       rate, and duplicated compare logic leaves survivors that the locked bench cannot
+       answer.
+     - serious
+     - Changes cut logic depth within the cycle and add no register on the lookup path, the
+       consume loop or the credit loop. Each RTL change runs the bench and the mutants
+       right after its synthesis.
+     - ``signoff run --only bench,mutants`` of each attempt (run records); ``idle_latency``
+       and ``workload``
+   * - SG-5
+     - The period goal reads the SDC's first clock, so a pending row for it passes once the
+       SDC says 952 ps and a miss then stands under setup. The changed design needs rows of
+       its own, and attempts made on the main line could leave it unsigned at 1.0 GHz too.
+     - serious
+     - A period row for each of the four configurations, removed once its SDC says 952 ps.
+       Attempts are made on branches and merged only when whole runs at both levels show
+       nothing open but the grade.
+     - ``signoff lock``; the slices' whole runs at 952 ps

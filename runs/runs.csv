@@ -177,3 +177,7 @@ slice_eco_release_2,6_final,,,,,,,"signoff run --release of the changed slice af
 top_eco_release_2,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on the fresh copy of the changed RTL, started beside slice_eco_release_2: equiv and rtl pass (6 of 6 each); SIGNOFF FAIL on levels (no run of the slice's own had judged its GDS) and record (power 49.753 mW against 184.75 recorded): it read no slice verdict and no slice power, since slice_eco_release_2, started ten seconds before it and run beside it, had emptied the slice's report folder"
 top_eco_release_3,6_final,1.3,0,1.2,,0,,"signoff run --release of pgdir_top-eco on top_repair_20 with the changed slice of slice_eco_release_2, run alone: SIGNOFF PASS pgdir_top-eco 31 passed; equiv and rtl pass with the slices' scan_in pins held at 0; power and the other recorded figures within the record"
 make_signoff_2,6_final,1.3,0,1.2,,0,6529.9,"make signoff from a clean clone of commit b71e3b9 with an empty build folder (ffa6359 and 5e8b5e7 reached the checkout before the steps that read them): 14 passed 0 failed in 4 h 18 min; all four whole runs SIGNOFF PASS with the recorded figures unchanged; route pass 9 repeated with a byte-equal marker report; the slew stage's report the 669 swaps and the top's hand-off views byte for byte as in top_repair_20; flat timing per instance as recorded (runs/make_signoff_2.rst)"
+slice_build_952,6_final,,,,,0,,"make gds views and make eco eco-views with DESIGN=pgdir_slice from an empty build folder after the SDC change (flow stages at 1000 ps and sign-off at 952 ps): the slice DEF and the LEF netlist Liberty and latency views of both slices byte for byte those of release 1.0; GDS written with zero time stamps"
+slice_signoff_11a,6_final,131.5,0,7.4,,0,,"whole signoff run of the slice at 952 ps: SIGNOFF FAIL pgdir_slice 28 passed; failed goals only (nothing failed under the pending row of the period goal); not recorded"
+slice_signoff_11,6_final,131.5,0,7.4,,0,1668.0,"whole signoff run of the slice at 952 ps with the slice period rows removed (recorded): SIGNOFF PASS pgdir_slice 29 passed; worst setup a port path lkp_data[19] into lkp_data_q[19]; drop 0.288%; power 34.54 mW"
+slice_eco_6,6_final,94.9,0,4.9,,0,1668.0,"whole signoff run of the changed slice at 952 ps (recorded): SIGNOFF PASS pgdir_slice-eco 30 passed; worst setup u_tag.way_hit[6] into u_update.p8_new_data[17]; drop 0.289%; power 34.56 mW"

@@ -10,8 +10,8 @@ pgdir_slice,die_area_um2,11097
 pgdir_slice,excepted_endpoints,0
 pgdir_slice,exceptions,1
 pgdir_slice,hold_slack_ns,0.007353
-pgdir_slice,period_ns,1
-pgdir_slice,power_mw,33.7324
+pgdir_slice,period_ns,0.952
+pgdir_slice,power_mw,34.5428
 pgdir_slice,setup_slack_ns,0.131464
 pgdir_slice,synth_cells,8798
 pgdir_slice,timed_endpoints,7958
@@ -27,9 +27,9 @@ pgdir_slice-eco,die_area_um2,11097
 pgdir_slice-eco,excepted_endpoints,0
 pgdir_slice-eco,exceptions,1
 pgdir_slice-eco,hold_slack_ns,0.004922
-pgdir_slice-eco,period_ns,1
-pgdir_slice-eco,power_mw,33.7485
-pgdir_slice-eco,setup_slack_ns,0.133942
+pgdir_slice-eco,period_ns,0.952
+pgdir_slice-eco,power_mw,34.5597
+pgdir_slice-eco,setup_slack_ns,0.094893
 pgdir_slice-eco,synth_cells,8912
 pgdir_slice-eco,timed_endpoints,7974
 pgdir_slice-eco,wire_length_um,88109.1

@@ -8,11 +8,18 @@ if {$mode ni {func shift}} {
   error "pgdir_slice.sdc: unknown mode $mode"
 }
 
-# Core clock
+# Core clock. The layout of release 1.0 was built with a 1,000 ps clock and is kept for the
+# 1.05 GHz grade, which it meets with about 80 ps to spare, so the flow's stages still read
+# that period and only sign-off and the top read 952 ps.
+if {[info exists ::env(FLOW_STAGE)]} {
+  set core_period 1000
+} else {
+  set core_period 952
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1000
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -39,24 +46,27 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The slice keeps 400 ps of the core cycle inside its pins, and the top the rest
+set port_budget [expr {$core_period - 400}]
+
 # Lookup channel and credits
-set_input_delay {*}$outside -max 600 [get_ports {lkp_valid lkp_data[*]}]
+set_input_delay {*}$outside -max $port_budget [get_ports {lkp_valid lkp_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {lkp_valid lkp_data[*]}]
-set_output_delay {*}$outside -max 600 [get_ports lkp_credit]
+set_output_delay {*}$outside -max $port_budget [get_ports lkp_credit]
 set_output_delay {*}$outside -min 0 [get_ports lkp_credit]
 
 # Response channel
-set_output_delay {*}$outside -max 600 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {rsp_valid rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*]}]
 
 # Register chain
-set_input_delay {*}$outside -max 600 [get_ports {reg_in_valid reg_in_data[*]}]
+set_input_delay {*}$outside -max $port_budget [get_ports {reg_in_valid reg_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_in_valid reg_in_data[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {reg_out_valid reg_out_data[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {reg_out_valid reg_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_out_valid reg_out_data[*]}]
 
 # Reset, synchronized in the top
-set_input_delay {*}$outside -max 600 [get_ports rst_n]
+set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports. In shift the top passes each chain through a lockup latch that is open while clk
@@ -64,7 +74,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 if {$mode eq "shift"} {
   set scan_budget 5000
 } else {
-  set scan_budget 600
+  set scan_budget $port_budget
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
