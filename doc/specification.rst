@@ -1041,10 +1041,36 @@ The top's external delays are listed below.
 
 At the slice boundary, the path inside the slice from an input pin to its first register,
 and from its last register to an output pin, must fit in 400 ps. The slice's
-constraints express this as an external delay of 600 ps on each port. The top keeps
+constraints express this as an external delay of the core period less 400 ps on each
+port (600 ps at 1,000 ps, 552 ps at 952 ps). At 1,000 ps the top keeps
 1,000 - 400 - 30 - 30 = 540 ps for its register and the wire to the slice pin, after the
-30 ps setup uncertainty and the 30 ps boundary skew. The register chain is registered in
+30 ps setup uncertainty and the 30 ps boundary skew, and 492 ps at 952 ps. The register chain is registered in
 the top between every two slices, so no path runs from one slice straight into another.
+
+Speed grade
+-----------
+
+Release 1.1 adds a faster grade of the same function: the core clock ``clk`` at 952 ps
+(1.05 GHz) in ``func``, at both levels and for the changed design too. The ring clock is
+timed at 3,808 ps, four core periods, because the partners on the west edge clock it at
+four core periods, and sign-off runs each clock at its stated period. Everything else
+stays as above: scan shift at 10 ns, the uncertainties and derates, the corners, the
+port budgets in picoseconds, the latency and throughput targets, the outlines, pins,
+layers, the SLVT share and the drop budget. The grade gives the 1.0 GHz part the margin
+of the 48 ps by which the period shrinks.
+
+The slice meets the grade on its release 1.0 layout. Its flow stages still read the
+1,000 ps clock, so a rebuild gives that layout byte for byte, and sign-off, the views and
+the top read 952 ps. The worst setup path of the base slice is a port path whose budget
+moves with the period (+131.5 ps at both periods), and the changed slice keeps +94.9 ps
+inside (runs ``slice_signoff_11`` and ``slice_eco_6``).
+
+The top does not yet meet the grade. Its worst paths at 1.0 GHz were the replay head's
+choice of the match source into the waiting keys and the key-match loop from the input
+registers through the set match and the consume decision back into their enable, in a
+spine whose global route runs at 80 to 100%. The attempts at the grade, with their
+changes and figures, are recorded in ``runs/`` (records ``pgdir_top_grade_*``), and
+release 1.0 stays signed off at 1.0 GHz under its own limits.
 
 Late change
 -----------
