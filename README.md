@@ -15,6 +15,20 @@ and its two payload arrays. It is made by `make readme-image` from
 
 ## Status
 
+Release 1.1, the 1.05 GHz grade (core clock 952 ps, ring clock 3,808 ps), is in progress and
+not signed off: the design is SIGNOFF OPEN under the limits of release 1.1, with the period
+goal of the top open in both designs (`signoff/pending`).
+
+* Both slices sign off at 952 ps on the layouts of release 1.0, which their flow stages rebuild
+  byte for byte: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_11`) and
+  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_6`), both recorded in
+  `runs/signoff.csv` (`runs/slice_grade_952.rst`).
+* The top does not meet 952 ps yet. Two attempts were judged at the clock stage and the
+  global route and are recorded with their changes as patches in `runs/`
+  (`runs/pgdir_top_grade_1.rst`, `runs/pgdir_top_grade_2.rst`), with a study of the top's
+  grid at the new clock (`runs/pgdir_top_grid_1.rst`). Neither was routed.
+* The top of the main line is still the signed-off top of release 1.0 at 1.0 GHz, below.
+
 Release 1.0: both levels of the base design sign off, and the changed design, the base with
 the late victim-rule change, passes the release runs at both levels. The release is the RTL,
 flow and sign-off configuration of commit 5e8b5e7; later commits add records only. The
@@ -86,6 +100,8 @@ the detailed route (run `top_route_9`), and the ECO stage on the routed top of c
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
 | Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
 | Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
+| Slice setup and hold at 952 ps (release 1.1) | at least 0 | +131.5 ps and +7.4 ps at FF; changed slice +94.9 ps and +4.9 ps at FF | `slice_signoff_11`, `slice_eco_6` |
+| SLVT share of each level (level check) | at most 32% | slice 0.0% (`scripts/check_levels.tcl` on the slice of `slice_build_952`); the top's share was not measured on this build | `slice_build_952` |
 | Top setup slack, SS, func | at least 0 | +1.3 ps (-61.7 ps extracted before the routed top's threshold-voltage ECO, -14.2 ps before its clock walk) | `top_signoff_15`, `top_repair_20` |
 | Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+1.2 ps at FF) | `top_signoff_15` |
 | Top static IR drop | at most 1.5% | 1.37% (VSS; VDD 1.11%) | `top_signoff_15` |
