@@ -31,8 +31,9 @@ goal of the top open in both designs (`signoff/pending`).
 
 Release 1.0: both levels of the base design sign off, and the changed design, the base with
 the late victim-rule change, passes the release runs at both levels. The release is the RTL,
-flow and sign-off configuration of commit 5e8b5e7; later commits add records only. The
-release notes are in `doc/release_notes.rst`.
+flow and sign-off configuration of commit 5e8b5e7; the commits after it up to 55fc8f0 add
+records only, and later ones belong to release 1.1. The release notes are in
+`doc/release_notes.rst`.
 
 * Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_10`, recorded in
   `runs/signoff.csv`), on the layout of `slice_signoff_8`. That layout was built by
