@@ -134,8 +134,11 @@ For comparison, release 1.0's RTL at 952 ps with the same flow (runs ``top_place
 -33.3 ps at the clock stage and -152.8 ps (-115.3 ns) on its global route before repair, with
 no overflow. Its worst paths were release 1.0's: ``u_replay.head_q_valid`` into
 ``u_replay.slot_key`` and into the skid registers' clock gate enables. Its repair rounds
-started at -142.8 and -114.9 ps; the later rounds had not ended when the session's records
-were written.
+started at -142.8, -114.9 and -116.2 ps (the third gained less than 1 ps and ended them), and
+the settle round left -108.4 ps (-80.2 ns) with hold +10.1 ps and no overflow, from
+``u_table.head_blocked`` into ``u_replay.slot_key`` and the skid gates' enables: the head's
+choice of the match source that attempt 1 takes off these paths. Release 1.0 read -66.6 ps
+at the same stage at 1,000 ps (``top_grt_14``).
 
 The pictures show the placement by unit of ``top_place_28``
 (``runs/pgdir_top_grade_2_units.png``) and the congestion map of the global route of
