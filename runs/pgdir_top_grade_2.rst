@@ -163,8 +163,13 @@ channels' overflow is therefore not made by the cells placed in them but by the 
 cross the replay arrays' columns. Release 1.0's RTL routes them at 952 ps without overflow,
 so this attempt's changes add crossing wires there: the table's allocation registers now
 drive the arrays' write pins from the west of the arrays, and the table compares three
-keys instead of two. Which of these fills the channels was not measured; the next attempt
-should read the nets in the overflowing gcells against the units before it moves anything.
+keys instead of two. A first reading of the nets named in the seven overflowing gcells of ``top_grt_19``, by the
+registers and ports that each net joins, found 140 nets: 49 join registers of the passing
+bus, 15 the replay queue's, 3 the table's and 63 only cells that flat synthesis left
+unnamed (6 names were not found in the database). The passing bus's 528 wires from its
+middle stage to its east stage cross the replay arrays' columns, so the channels carry them
+beside the queue's own nets, and the next attempt should weigh that crossing (its layers
+over the arrays, or the arrays' place) against the units' nets before it moves anything.
 
 Findings of the reviews
 -----------------------
