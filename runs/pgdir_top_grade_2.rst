@@ -148,8 +148,8 @@ dark columns above and below the replay arrays are the overflow.
 The clock stage of the B3 run met 952 ps on placement estimates with no failing endpoint, the
 first run of the top to do so. Its global route, however, overflowed in 1,004 places around
 the replay arrays (x 160 to 190 um), most of them on M6, and read -282.9 ps there from the
-input registers into the waiting count. The routability-driven placement had drawn cells into
-the arrays' channels, and it is not carried on.
+input registers into the waiting count. Why the routability-driven placement overflowed so
+much more was not analysed, and it is not carried on.
 
 The run with the channels held to 40% (``top_place_28``) placed no cell in the channels at
 all, apart from the tap columns left out of the blockages (picture
