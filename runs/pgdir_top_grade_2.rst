@@ -146,7 +146,7 @@ The pictures show the placement by unit of ``top_place_28``
 dark columns above and below the replay arrays are the overflow.
 
 The clock stage of the B3 run met 952 ps on placement estimates with no failing endpoint, the
-first run of the top to do so. Its global route, however, overflowed in 1,004 places around
+only run at 952 ps to do so. Its global route, however, overflowed in 1,004 places around
 the replay arrays (x 160 to 190 um), most of them on M6, and read -282.9 ps there from the
 input registers into the waiting count. Why the routability-driven placement overflowed so
 much more was not analysed, and it is not carried on.
