@@ -755,6 +755,12 @@ pass on a stale byte. The handshake runs in four steps:
 4. Both sides are released after both are clear, including each side's synchronized
    copy of the other's pointer.
 
+The phase registers take no reset, so at power-up the two sides can stand in any pair of
+phases. A side whose own reset is asserted leaves the done phase for the run phase and from
+there asks for a stop again. When both resets are asserted from power-up at their minimum
+lengths, both sides therefore pass through the stop and clear steps before either is
+released, whatever their power-up phases and pointers.
+
 The minimum length covers this handshake. With two-stage synchronizers, the stop request
 into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgment into
 ``clk`` up to three ``clk`` edges (3 ns), the stop and the clear one ``clk`` edge each
@@ -762,8 +768,9 @@ into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgme
 ``ring_clk`` edges (12 ns). That is about 29 ns in the worst case, against the 32 ns of 8
 ``ring_clk`` or 32 ``clk`` cycles. A ring reset alone takes the same path with the roles
 exchanged and is shorter. The reset must meet both counts. At the nominal periods they
-are the same 32 ns, and when both clocks run at 10 ns in ``shift`` the 32 ``clk`` cycles
-cover the handshake. The reset distribution inside the core (the synchronizer, the
+are the same 32 ns. The handshake settles only with at least two ``clk`` edges between
+``ring_clk`` edges. With both clocks at one rate, as at 10 ns in ``shift``, the two sides can
+keep stepping round the phases after the release, and the ring stop then takes no frame. The reset distribution inside the core (the synchronizer, the
 slice's register and the first synchronous edge) needs about four ``clk`` edges.
 
 After ``rst_n`` is released, ``req0_ready`` and ``req1_ready`` stay low until every slice
