@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the first-credit gate and the completion unit
+# Unit benches of the first-credit gate, the completion unit and the ring stop's resets
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -42,9 +42,10 @@ if [ -z "${FLOW_HOME:-}" ]; then
   fail "FLOW_HOME is not set, so the clock gate cell model cannot be found"
 fi
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-benches="tb/unit/pgdir_first_credit_tb.sv tb/unit/pgdir_slice_stand_in.sv tb/unit/pgdir_completion_tb.sv"
+benches="tb/unit/pgdir_first_credit_tb.sv tb/unit/pgdir_slice_stand_in.sv tb/unit/pgdir_completion_tb.sv tb/unit/pgdir_ring_stop_tb.sv"
 for file in $benches $kit_cells macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v \
-    "$rtl/pgdir_top.v" "$rtl/pgdir_top_dispatch.v" "$rtl/pgdir_top_completion.v" "$rtl/pgdir_top_completion_channel.v"; do
+    "$rtl/pgdir_top.v" "$rtl/pgdir_top_dispatch.v" "$rtl/pgdir_top_completion.v" "$rtl/pgdir_top_completion_channel.v" \
+    "$rtl/pgdir_ring_stop.v" "$rtl/pgdir_ring_handshake.v"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 mkdir -p "$out" || fail "cannot create $out"
@@ -76,6 +77,12 @@ run_bench() {
       word="COMPLETION"
       sources="tb/unit/pgdir_completion_tb.sv $source/pgdir_top_completion.v $source/pgdir_top_completion_channel.v
         $source/pgdir_top_round_robin.v $source/pgdir_regfile_32x46.v macros/fakeregfile_32x46.v"
+      ;;
+    ring_stop)
+      top=pgdir_ring_stop_tb
+      word="RING STOP"
+      sources="tb/unit/pgdir_ring_stop_tb.sv $source/pgdir_ring_stop.v $source/pgdir_ring_handshake.v $source/pgdir_ring_fifo.v
+        $source/pgdir_ring_link.v $source/pgdir_ring_chain.v $source/pgdir_sync.v $source/pgdir_reset_sync.v"
       ;;
   esac
 
@@ -115,8 +122,10 @@ edit_line() {
   mv "$file.edit" "$file"
 }
 
-# Copy the RTL and make one mutant by hand. Each mutant sits in one instance of a shared
+# Copy the RTL and make one mutant by hand. Mutants 7 and 11 sit in one instance of a shared
 # module, so the copy gives the module a MUTANT parameter and sets it on that instance alone.
+# Mutant done_wait puts back release 1.0's DONE phase in both reset handshakes, which waits
+# for the far side even while its own reset is held.
 make_mutant() {
   local number=$1
   local folder=$2
@@ -134,12 +143,15 @@ make_mutant() {
       edit_line "$folder/pgdir_top_completion_channel.v" "s/^  wire stage_live = stage_valid & ~fresh_wrong;/  wire stage_live = stage_valid \& (MUTANT ? 1'b1 : ~fresh_wrong);/"
       edit_line "$folder/pgdir_top_completion.v" 's/^  pgdir_top_completion_channel u_channel1 (/  pgdir_top_completion_channel #(.MUTANT(1)) u_channel1 (/'
       ;;
+    done_wait)
+      edit_line "$folder/pgdir_ring_handshake.v" 's/^        if ((far == DONE) || (far == RUN) || (far == STOP) || !rst_n) begin/        if ((far == DONE) || (far == RUN) || (far == STOP)) begin/'
+      ;;
   esac
 }
 
-# Run both benches on the RTL
+# Run every bench on the RTL
 status=0
-for bench in first_credit completion; do
+for bench in first_credit completion ring_stop; do
   result=0
   run_bench $bench "$rtl" "$out" || result=$?
   if [ $result -eq 0 ]; then
@@ -152,7 +164,7 @@ done
 
 # Check that each mutant fails
 if [ -n "$mutant_folder" ]; then
-  for pair in 7:first_credit 11:completion; do
+  for pair in 7:first_credit 11:completion done_wait:ring_stop; do
     number=${pair%%:*}
     bench=${pair#*:}
     folder=$mutant_folder/mutant_$number
