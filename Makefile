@@ -439,7 +439,7 @@ top-eco: $(TOP_ECO)/6_final.gds $(TOP_ECO)/views/pgdir_top_slow.lib
 ci:
 	bash scripts/ci.sh
 
-# Unit benches with stand-in slices, each checked against its mutant
+# Unit benches, each checked against its mutant
 .PHONY: unit-bench
 unit-bench:
 	bash scripts/unit_bench.sh --mutant build/unit_bench/mutants

@@ -7,9 +7,10 @@ cd "$(dirname "$0")/.."
 rtl=rtl
 out=build/unit_bench
 mutant_folder=
+pending=signoff/pending
 
 usage() {
-  echo "usage: scripts/unit_bench.sh [--rtl FOLDER] [--out FOLDER] [--mutant FOLDER]"
+  echo "usage: scripts/unit_bench.sh [--rtl FOLDER] [--out FOLDER] [--mutant FOLDER] [--pending FILE]"
 }
 
 fail() {
@@ -24,6 +25,7 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --mutant) mutant_folder=${2:?}; shift 2 ;;
+    --pending) pending=${2:?}; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -43,7 +45,7 @@ if [ -z "${FLOW_HOME:-}" ]; then
 fi
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 benches="tb/unit/pgdir_first_credit_tb.sv tb/unit/pgdir_slice_stand_in.sv tb/unit/pgdir_completion_tb.sv tb/unit/pgdir_ring_stop_tb.sv"
-for file in $benches $kit_cells macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v \
+for file in $benches $pending $kit_cells macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v \
     "$rtl/pgdir_top.v" "$rtl/pgdir_top_dispatch.v" "$rtl/pgdir_top_completion.v" "$rtl/pgdir_top_completion_channel.v" \
     "$rtl/pgdir_ring_stop.v" "$rtl/pgdir_ring_handshake.v"; do
   [ -r "$file" ] || fail "cannot read $file"
@@ -59,6 +61,8 @@ run_bench() {
   local top
   local word
   local sources
+  local prefix=$bench
+  local plusargs=
   mkdir -p "$folder"
   case $bench in
     first_credit)
@@ -78,13 +82,20 @@ run_bench() {
       sources="tb/unit/pgdir_completion_tb.sv $source/pgdir_top_completion.v $source/pgdir_top_completion_channel.v
         $source/pgdir_top_round_robin.v $source/pgdir_regfile_32x46.v macros/fakeregfile_32x46.v"
       ;;
-    ring_stop)
+    ring_stop|ring_stop_equal)
+
+      # Run the 1/4 ns setups as ring_stop and the 10/10 ns setup as ring_stop_equal
       top=pgdir_ring_stop_tb
       word="RING STOP"
+      prefix=ring_stop
+      plusargs=+setups=nominal
+      [ $bench = ring_stop ] || plusargs=+setups=equal
       sources="tb/unit/pgdir_ring_stop_tb.sv $source/pgdir_ring_stop.v $source/pgdir_ring_handshake.v $source/pgdir_ring_fifo.v
         $source/pgdir_ring_link.v $source/pgdir_ring_chain.v $source/pgdir_sync.v $source/pgdir_reset_sync.v"
       ;;
   esac
+  local pass_line="^$word PASS\$"
+  [ -z "$plusargs" ] || pass_line="^$word PASS ${plusargs#+} [(]"
 
   echo "unit_bench: building $bench from $source"
   if ! iverilog -g2012 -s $top -o "$folder/$bench.vvp" $sources > "$folder/$bench.build.log" 2>&1; then
@@ -93,21 +104,23 @@ run_bench() {
     return 2
   fi
 
-  echo "unit_bench: running $bench"
+  echo "unit_bench: running $bench${plusargs:+ with $plusargs}"
   local start=$SECONDS
   local status=0
-  vvp -n "$folder/$bench.vvp" > "$folder/$bench.log" 2>&1 &
+  vvp -n "$folder/$bench.vvp" $plusargs > "$folder/$bench.log" 2>&1 &
   local simulator=$!
-  tail -n +1 --pid=$simulator -f "$folder/$bench.log" | grep --line-buffered -E "^($bench: |$word )" || true
+  tail -n +1 --pid=$simulator -f "$folder/$bench.log" | grep --line-buffered -E "^($prefix: |$word )" || true
   wait $simulator || status=$?
   echo "unit_bench: $bench ran in $((SECONDS - start)) s, exit status $status, log $folder/$bench.log"
-  if [ $status -eq 0 ] && grep -qx "$word PASS" "$folder/$bench.log" && ! grep -q "$word FAIL" "$folder/$bench.log"; then
+
+  # Accept the PASS line only when it names the chosen setups
+  if [ $status -eq 0 ] && grep -qE "$pass_line" "$folder/$bench.log" && ! grep -q "$word FAIL" "$folder/$bench.log"; then
     return 0
   fi
   if grep -qx "$word FAIL" "$folder/$bench.log"; then
     return 1
   fi
-  echo "unit_bench: $bench ended without a PASS or FAIL line"
+  echo "unit_bench: $bench ended without a PASS or FAIL line${plusargs:+ (its PASS line must name $plusargs)}"
   return 2
 }
 
@@ -161,6 +174,30 @@ for bench in first_credit completion ring_stop; do
     status=1
   fi
 done
+
+# Judge the equal-clock run by its row in the pending list. Its failure is a listed miss only
+# while the row stands, and a pass with the row still there fails, so that the row goes once
+# the handshake no longer keeps stepping with both clocks at one rate.
+key=ring_stop_equal_clocks
+reason=$(sed -n "s/^$key[[:space:]]\{1,\}//p" "$pending" | head -1)
+listed=0
+grep -qE "^$key([[:space:]]|\$)" "$pending" && listed=1
+result=0
+run_bench ring_stop_equal "$rtl" "$out" || result=$?
+if [ $listed -eq 1 ] && [ -z "$reason" ]; then
+  echo "unit_bench: the row $key in $pending gives no reason"
+  status=1
+elif [ $result -eq 0 ] && [ $listed -eq 1 ]; then
+  echo "unit_bench: ring_stop_equal passed on $rtl, so the row $key must be removed from $pending"
+  status=1
+elif [ $result -eq 0 ]; then
+  echo "unit_bench: ring_stop_equal passed on $rtl"
+elif [ $result -eq 1 ] && [ $listed -eq 1 ]; then
+  echo "unit_bench: ring_stop_equal FAILED, a listed miss in $pending: $reason"
+else
+  echo "unit_bench: ring_stop_equal FAILED on $rtl"
+  status=1
+fi
 
 # Check that each mutant fails
 if [ -n "$mutant_folder" ]; then

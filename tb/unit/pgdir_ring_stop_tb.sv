@@ -382,19 +382,23 @@ module pgdir_ring_stop_lane #(
     void'($value$plusargs("seed=%d", base_seed));
     rng_state = 32'h9E37_79B9 ^ (32'(base_seed) * 32'h0101_0101) ^ (32'(SETUP) << 24) ^ (32'(CORE_START) << 20) ^ (32'(RING_START) << 16);
     repeat (8) void'(rnd());
-    for (int order = 0; order < ORDERS; order++) begin
-      for (int k = 0; k < VARIANTS; k++) begin
-        variant = k;
-        if ($realtime > 0.0) begin
-          @(posedge clk);
-          #(CLK_PERIOD / 4.0);
+
+    // Skip a setup that +setups leaves out
+    if (pgdir_ring_stop_tb.chosen(SETUP)) begin
+      for (int order = 0; order < ORDERS; order++) begin
+        for (int k = 0; k < VARIANTS; k++) begin
+          variant = k;
+          if ($realtime > 0.0) begin
+            @(posedge clk);
+            #(CLK_PERIOD / 4.0);
+          end
+          run_case(order);
         end
-        run_case(order);
+        pgdir_ring_stop_tb.progress(SETUP, order);
       end
-      pgdir_ring_stop_tb.progress(SETUP, order);
+      live = 1'b0;
+      pgdir_ring_stop_tb.record(SETUP, ORDERS * VARIANTS, answered, longest, RESPONSE_LIMIT);
     end
-    live = 1'b0;
-    pgdir_ring_stop_tb.record(SETUP, ORDERS * VARIANTS, answered, longest, RESPONSE_LIMIT);
     done = 1'b1;
   end
 
@@ -531,6 +535,21 @@ module pgdir_ring_stop_tb;
     end
   endtask
 
+  // Read +setups, which is all, nominal or equal and defaults to all
+  function automatic string choice();
+    string text;
+    if (!$value$plusargs("setups=%s", text)) text = "all";
+    return text;
+  endfunction
+
+  function automatic bit chosen(int setup);
+    string text;
+    text = choice();
+    if (text == "all") return 1'b1;
+    if (setup == 2) return text == "equal";
+    return text == "nominal";
+  endfunction
+
   task automatic progress(int setup, int order);
     string order_text [3] = '{"both resets released together", "rst_n released first", "ring_rst_n released first"};
     order_lanes[setup][order]++;
@@ -558,12 +577,14 @@ module pgdir_ring_stop_tb;
 
     // Stop the clocks once every lane has ended, to keep the run short
     initial begin
-      while (done !== {STARTS{1'b1}}) #(CLK_PERIOD / 2.0) clk = ~clk;
+      if (chosen(s))
+        while (done !== {STARTS{1'b1}}) #(CLK_PERIOD / 2.0) clk = ~clk;
     end
 
     initial begin
       #(RING_PHASE);
-      while (done !== {STARTS{1'b1}}) #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      if (chosen(s))
+        while (done !== {STARTS{1'b1}}) #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
     end
 
     for (genvar p = 0; p < STARTS; p++) begin : g_start
@@ -584,24 +605,42 @@ module pgdir_ring_stop_tb;
     // Report the setup
     initial begin
       wait (done === {STARTS{1'b1}});
-      $display("ring_stop: %s: %0d power-ups, %0d accesses answered, longest response %0.3f ns against %0.1f ns",
-               setup_name[s], cases[s], answers[s], longest[s], limit[s]);
+      if (chosen(s))
+        $display("ring_stop: %s: %0d power-ups, %0d accesses answered, longest response %0.3f ns against %0.1f ns",
+                 setup_name[s], cases[s], answers[s], longest[s], limit[s]);
       setups_done++;
     end
   end
 
   initial begin
+    int    ran;
+    string names;
+
+    // Check the choice of setups
     for (int s = 0; s < SETUPS; s++) for (int o = 0; o < 3; o++) order_lanes[s][o] = 0;
-    $display("ring_stop: %0d power-ups per clock setup from the 16 pairs of handshake phases, released together and in both orders",
-             STARTS * CASES);
+    if (choice() != "all" && choice() != "nominal" && choice() != "equal")
+      fail("plusargs", $sformatf("+setups=%s names no setups; use all, nominal or equal", choice()));
+    $display("ring_stop: setups %s, %0d power-ups per clock setup from the 16 pairs of handshake phases, released together and in both orders",
+             choice(), STARTS * CASES);
+
+    // Check the chosen setups once all have ended
     wait (setups_done == SETUPS);
+    ran = 0;
+    names = "";
     for (int s = 0; s < SETUPS; s++) begin
-      if (lanes_done[s] != STARTS || cases[s] != STARTS * CASES || answers[s] != STARTS * CASES * ACCESSES)
+      if (chosen(s) && (lanes_done[s] != STARTS || cases[s] != STARTS * CASES || answers[s] != STARTS * CASES * ACCESSES))
         fail(setup_name[s], $sformatf("%0d power-ups ended and %0d accesses were answered, expected %0d and %0d",
                                       cases[s], answers[s], STARTS * CASES, STARTS * CASES * ACCESSES));
+      if (!chosen(s) && lanes_done[s] != 0)
+        fail(setup_name[s], "a setup that +setups leaves out ran");
+      if (chosen(s)) begin
+        if (ran > 0) names = $sformatf("%s; ", names);
+        names = $sformatf("%s%s", names, setup_name[s]);
+        ran++;
+      end
     end
-    $display("ring_stop: %0d power-ups, every access answered exactly and no frame left unasked", SETUPS * STARTS * CASES);
-    $display("RING STOP PASS");
+    $display("ring_stop: %0d power-ups in %0d setups, every access answered exactly and no frame left unasked", ran * STARTS * CASES, ran);
+    $display("RING STOP PASS setups=%s (%s)", choice(), names);
     $finish;
   end
 

@@ -146,8 +146,10 @@ Other targets:
 
 `scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
 netlists in Icarus and checks each of the 40 top segments and the 8 slice chains.
-`make unit-bench` runs the unit benches of the first-credit gate and the completion unit,
-and checks that each fails with its mutant.
+`make unit-bench` runs the unit benches of the first-credit gate, the completion unit and the
+ring stop's resets, and checks that each fails with its mutant. The ring stop bench runs as
+`ring_stop` with its two clock setups at 1 and 4 ns, and as `ring_stop_equal` with both clocks
+at 10 ns, which fails and is judged by its row `ring_stop_equal_clocks` in `signoff/pending`.
 
 ## Tools
 
@@ -167,7 +169,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `macros/` | behavioural models of the four SRAM types with their LEF's ports |
-| `tb/` | the self-checking testbench, the four-state check and, in `tb/unit/`, unit benches with stand-in slices |
+| `tb/` | the self-checking testbench, the four-state check and, in `tb/unit/`, unit benches with stand-in slices and the ring stop's reset bench |
 | `model/` | the reference model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases written by `model/make_cases.py` |
 | `flow/` | the Tcl flow library, per-block scripts and the constraints by mode |
