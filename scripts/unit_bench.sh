@@ -176,8 +176,9 @@ for bench in first_credit completion ring_stop; do
 done
 
 # Judge the equal-clock run by its row in the pending list. Its failure is a listed miss only
-# while the row stands, and a pass with the row still there fails, so that the row goes once
-# the handshake no longer keeps stepping with both clocks at one rate.
+# while the row stands and only if the ring stop answered nothing, and a pass with the row
+# still there fails, so that the row goes once the handshake no longer keeps stepping with
+# both clocks at one rate.
 key=ring_stop_equal_clocks
 reason=$(sed -n "s/^$key[[:space:]]\{1,\}//p" "$pending" | head -1)
 listed=0
@@ -192,8 +193,12 @@ elif [ $result -eq 0 ] && [ $listed -eq 1 ]; then
   status=1
 elif [ $result -eq 0 ]; then
   echo "unit_bench: ring_stop_equal passed on $rtl"
-elif [ $result -eq 1 ] && [ $listed -eq 1 ]; then
+elif [ $result -eq 1 ] && [ $listed -eq 1 ] && \
+    grep -m 1 "failure" "$out/ring_stop_equal.log" | grep -q "no response to .* and ring_out stayed idle"; then
   echo "unit_bench: ring_stop_equal FAILED, a listed miss in $pending: $reason"
+elif [ $result -eq 1 ] && [ $listed -eq 1 ]; then
+  echo "unit_bench: ring_stop_equal FAILED otherwise than the listed miss: $(grep -m 1 "failure" "$out/ring_stop_equal.log")"
+  status=1
 else
   echo "unit_bench: ring_stop_equal FAILED on $rtl"
   status=1
