@@ -1299,6 +1299,20 @@ testbench case:
      - The request that has waited longer goes first, channel 0 on a tie (contention
        run).
 
+A third model, ``pgdir_ring_reset``, steps the reset handshake and the FIFO pointers of
+the ring stop edge by edge in both clocks. It starts from every power-up value of both
+handshakes, of the four Gray pointers and of their synchronizers, holds both resets from
+time zero and releases each at any edge after its minimum in the Resets table. It checks
+that no reader takes a frame that nobody sent, that no pointer other than zero is cleared
+while the far side runs, and that both sides run from the end of the later reset on. It
+leaves out traffic, the full flag, the FIFO entries and a reset asserted again after its
+release. The run ``pgdir_ring_reset`` has three to five ``clk`` edges per ``ring_clk``
+edge, ``pgdir_ring_reset_shift`` at most two edges of one clock between edges of the
+other, and ``pgdir_ring_reset_unmended`` takes out the step from DONE to RUN while its
+own reset is held and must fail. At equal clock rates the two sides can keep stepping
+through the phases after both resets have ended, so ``pgdir_ring_reset_shift`` fails on
+this handshake.
+
 The self-checking testbench drives the top and keeps its own model of the directory. It
 accepts any victim that the rule allows among tied ways and learns the choice from the
 recall snoops, and it checks tag, host and status on every completion. Each run reports

@@ -13,7 +13,7 @@ if ! command -v rumur > /dev/null; then
   exit 1
 fi
 
-# Each run: its name, the model file, and constants that set its size
+# Each run: its name, the model file, and constants that set its size or case
 runs=(
   "pgdir_messages pgdir_messages"
   "pgdir_pipeline pgdir_pipeline"
@@ -21,7 +21,21 @@ runs=(
   "pgdir_pipeline_one_credit pgdir_pipeline SLICE_CREDITS=1"
   "pgdir_pipeline_one_entry pgdir_pipeline ENTRY_COUNT=1"
   "pgdir_pipeline_two_snoops pgdir_pipeline SNOOP_COUNT=2"
+  "pgdir_ring_reset pgdir_ring_reset"
+  "pgdir_ring_reset_shift pgdir_ring_reset CLK_EDGES_MIN=0 CLK_EDGES_MAX=2 RING_EDGES_MAX=2"
+  "pgdir_ring_reset_unmended pgdir_ring_reset MENDED=0"
 )
+
+# Runs that must break a property, to show that the model tells a known fault
+declare -A must_fail=(
+  [pgdir_ring_reset_unmended]='invariant "no reader takes a frame that nobody sent" failed'
+)
+
+# Print the broken property and the power-up state of its trace
+show_error() {
+  grep -A 4 'error trace for' "$log" | grep -v -e 'error trace for' -e '^\s*$' |
+    sed "s/^\s*/run_models: $model: /"
+}
 
 failed=0
 for run in "${runs[@]}"; do
@@ -64,14 +78,28 @@ for run in "${runs[@]}"; do
 
   # Report the outcome
   explored=$(grep -E '^\s*[0-9]+ states, ' "$log" | tail -n 1 | sed 's/^\s*//')
-  if [ "$code" -eq 0 ] && grep -q 'No error found' "$log"; then
+  expected=${must_fail[$model]:-}
+  if [ -n "$expected" ]; then
+    if [ "$code" -ne 0 ] && [ "$code" -ne 124 ] && grep -qF "$expected" "$log"; then
+      echo "run_models: $model: fails as expected in ${seconds} s: $explored"
+      show_error
+    elif [ "$code" -eq 124 ]; then
+      echo "run_models: $model: FAIL, over ${limit} s"
+      failed=1
+    else
+      echo "run_models: $model: FAIL in ${seconds} s, expected $expected: $explored"
+      show_error
+      failed=1
+    fi
+    echo "run_models: $model: trace in $log"
+  elif [ "$code" -eq 0 ] && grep -q 'No error found' "$log"; then
     echo "run_models: $model: PASS in ${seconds} s: $explored"
   elif [ "$code" -eq 124 ]; then
     echo "run_models: $model: FAIL, over ${limit} s"
     failed=1
   else
     echo "run_models: $model: FAIL in ${seconds} s: $explored"
-    grep -A 2 'error trace for' "$log" | sed "s/^\s*/run_models: $model: /"
+    show_error
     echo "run_models: $model: trace in $log"
     failed=1
   fi
