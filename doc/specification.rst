@@ -770,8 +770,9 @@ into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgme
 exchanged and is shorter. The reset must meet both counts. At the nominal periods they
 are the same 32 ns. The handshake settles only with at least two ``clk`` edges between
 ``ring_clk`` edges. With both clocks at one rate, as at 10 ns in ``shift``, the two sides can
-keep stepping round the phases after the release, and the ring stop then takes no frame. The reset distribution inside the core (the synchronizer, the
-slice's register and the first synchronous edge) needs about four ``clk`` edges.
+keep stepping round the phases after the release, and the ring stop then takes no frame.
+The reset distribution inside the core (the synchronizer, the slice's register and the
+first synchronous edge) needs about four ``clk`` edges.
 
 After ``rst_n`` is released, ``req0_ready`` and ``req1_ready`` stay low until every slice
 has cleared its arrays (about 260 cycles).
@@ -782,7 +783,8 @@ between frames, and a register node drops a partial frame when it sees an idle c
 After either reset the ring stop drops each frame in progress, and the configuration
 master must send the request again. A write that reached its node before the reset has
 taken effect although its response is lost. During a core reset the ring side keeps
-forwarding frames for other ring stops and drops request frames for this one.
+forwarding frames for other ring stops, and a request frame for this one is either dropped
+or held and carried out after the reset, as the interface guide gives it (section Resets).
 
 The partners on the east edge are in the core reset domain and reset with ``rst_n``, so
 the request, completion, snoop and response channels start empty together and the
