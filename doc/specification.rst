@@ -784,7 +784,8 @@ After either reset the ring stop drops each frame in progress, and the configura
 master must send the request again. A write that reached its node before the reset has
 taken effect although its response is lost. During a core reset the ring side keeps
 forwarding frames for other ring stops, and a request frame for this one is either dropped
-or held and carried out after the reset, as the interface guide gives it (section Resets).
+or held and carried out after the reset, as the interface guide gives it (Palletjack-DIR
+interface, section Resets).
 
 The partners on the east edge are in the core reset domain and reset with ``rst_n``, so
 the request, completion, snoop and response channels start empty together and the
