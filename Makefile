@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: signoff ci-top top-synth top-place top-groute top-clock top-grt top-route top-repair top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: signoff ci-top top-synth top-base-synth top-ring-eco top-place top-groute top-clock top-grt top-route top-repair top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -174,13 +174,40 @@ TOP_RTL = $(shell $(PYTHON) scripts/design_files.py designs/pgdir_top.json)
 SLICE_VIEWS ?= build/pgdir_slice/views
 TOP_OPENROAD := DESIGN=pgdir_top SLICE_VIEWS=$(SLICE_VIEWS) openroad -no_init -exit -threads 8
 
-$(TOP)/synth.sha256: FORCE
+# The routed top's base netlist comes from rtl/ with the ring stop's reset mend taken back out,
+# since that mend is made as an ECO on the routed top (flow/pgdir_top/ring_eco.tcl). The netlist
+# of rtl/ as it stands, which the sign-off compares with the layout, is synthesized beside it.
+TOP_BASE_RTL := $(TOP)/base/rtl
+
+$(TOP)/base_rtl.sha256: FORCE
 	@mkdir -p $(TOP)
-	@$(STAMP) $@ $(TOP_RTL) flow/pgdir_top/synth.tcl flow/pgdir_top/setup.tcl
+	@$(STAMP) $@ eco/ring_reset.patch $(sort $(wildcard rtl/*.v))
+
+$(TOP_BASE_RTL)/pgdir_top.v: $(TOP)/base_rtl.sha256
+	@echo "make: base RTL of the routed top in $(TOP_BASE_RTL)"
+	rm -rf $(TOP)/base
+	mkdir -p $(TOP)/base
+	cp -r rtl $(TOP_BASE_RTL)
+	patch -s -R -d $(TOP)/base -p1 < eco/ring_reset.patch
+
+$(TOP)/synth.sha256: $(TOP_BASE_RTL)/pgdir_top.v FORCE
+	@$(STAMP) $@ $$(ls $(TOP_BASE_RTL)/*.v) flow/pgdir_top/synth.tcl flow/pgdir_top/setup.tcl
 
 $(TOP)/1_synth.v: $(TOP)/synth.sha256
+	@echo "make: synthesis of the base of pgdir_top"
+	DESIGN=pgdir_top TOP_RTL_DIR=$(TOP_BASE_RTL) TOP_SYNTH_OUT=$@ yosys -c flow/pgdir_top/synth.tcl \
+	  > $(TOP)/1_synth.log 2>&1 || (tail -20 $(TOP)/1_synth.log; exit 1)
+
+TOP_SYNTH := $(TOP)/ring_eco/1_synth.v
+
+$(TOP)/ring_eco/synth.sha256: FORCE
+	@mkdir -p $(TOP)/ring_eco
+	@$(STAMP) $@ $(TOP_RTL) flow/pgdir_top/synth.tcl flow/pgdir_top/setup.tcl
+
+$(TOP_SYNTH): $(TOP)/ring_eco/synth.sha256
 	@echo "make: synthesis of pgdir_top"
-	DESIGN=pgdir_top yosys -c flow/pgdir_top/synth.tcl > $(TOP)/1_synth.log 2>&1 || (tail -20 $(TOP)/1_synth.log; exit 1)
+	DESIGN=pgdir_top TOP_RTL_DIR=rtl TOP_SYNTH_OUT=$@ yosys -c flow/pgdir_top/synth.tcl \
+	  > $(TOP)/ring_eco/1_synth.log 2>&1 || (tail -20 $(TOP)/ring_eco/1_synth.log; exit 1)
 
 TOP_BASE := flow/lib/common.tcl flow/pgdir_top/setup.tcl flow/pgdir_top/layout.tcl flow/pgdir_top/common.tcl flow/constraints/pgdir_top.sdc
 SLICE_TIMING = $(SLICE_VIEWS)/pgdir_slice_slow.lib $(SLICE_VIEWS)/pgdir_slice_fast.lib
@@ -248,9 +275,19 @@ $(TOP)/5_3_repair.odb: $(TOP)/repair.sha256
 	$(TOP_OPENROAD) flow/pgdir_top/repair_route.tcl > $(TOP)/5_3_repair.log 2>&1 || (tail -20 $(TOP)/5_3_repair.log; exit 1)
 	$(TOP_OPENROAD) flow/pgdir_top/apply_swaps.tcl > $(TOP)/5_3_apply.log 2>&1 || (tail -20 $(TOP)/5_3_apply.log; exit 1)
 
+# The ring stop's reset mend on the routed top: one gate before each handshake's phase register,
+# placed and routed on top of the rest
+$(TOP)/ring_eco.sha256: $(TOP)/5_3_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_repair.odb $(TOP_BASE) flow/pgdir_top/ring_eco.tcl $(SLICE_TIMING)
+
+$(TOP)/5_4_ring_eco.odb: $(TOP)/ring_eco.sha256
+	@echo "make: ring stop reset ECO on the routed pgdir_top"
+	FLOW_THREADS=8 $(TOP_OPENROAD) flow/pgdir_top/ring_eco.tcl > $(TOP)/5_4_ring_eco.log 2>&1 \
+	  || (tail -20 $(TOP)/5_4_ring_eco.log; exit 1)
+
 # Final database, DEF, netlist and extracted parasitics
-$(TOP)/final.sha256: $(TOP)/5_3_repair.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_repair.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
+$(TOP)/final.sha256: $(TOP)/5_4_ring_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_4_ring_eco.odb $(TOP_BASE) flow/pgdir_top/final.tcl $(SLICE_TIMING)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha256
 	@echo "make: final database of pgdir_top"
@@ -301,10 +338,12 @@ top-clock: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-repair: $(TOP)/5_3_repair.odb
+top-ring-eco: $(TOP)/5_4_ring_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
-top-synth: $(TOP)/1_synth.v
+top-synth: $(TOP_SYNTH)
+top-base-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/3_place.odb
 top-groute: $(TOP)/4_groute.odb
 
@@ -320,8 +359,8 @@ readme-image:
 
 # Early sign-off of the top on its synthesized netlist; CI builds no slice views, so the
 # slice's paths are judged in the whole runs only
-ci-top: $(TOP)/1_synth.v
-	signoff run signoff/pgdir_top.toml --early $(TOP)/1_synth.v -D slice_views=$(TOP)/no_views --out build/flow/early_top
+ci-top: $(TOP_SYNTH)
+	signoff run signoff/pgdir_top.toml --early $(TOP_SYNTH) -D slice_views=$(TOP)/no_views --out build/flow/early_top
 
 # Late change of the victim rule: the frozen RTL copied to build/eco/rtl and patched there
 ECO := build/eco

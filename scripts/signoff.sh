@@ -31,7 +31,7 @@ step build_slice make gds views DESIGN=pgdir_slice
 # views, since the committed port budgets that they compare are written from both levels' SDCs.
 step build_slice_eco make eco eco-views &
 slice_side=$!
-step build_top make top-gds top-views budgets
+step build_top make top-synth top-gds top-views budgets
 wait "$slice_side"
 
 # Each level's sign-off before the top's, whose levels check reads the slice's verdict: the base

@@ -14,7 +14,7 @@ base = "build/pgdir_top"
 # own layout, whose GDS is merged with the changed slice's (make top-eco). The changed RTL is
 # patched into build/eco/rtl by make eco-rtl.
 [files]
-synth = "build/pgdir_top/1_synth.v"
+synth = "build/pgdir_top/ring_eco/1_synth.v"
 odb = "build/pgdir_top/6_final.odb"
 gds = "build/pgdir_top_eco/6_final.gds"
 
@@ -152,13 +152,13 @@ reason = "the Gray-coded FIFO pointers and the reset handshake states pass two-s
 scheme = "qualified"
 from = ["u_ring_stop.u_response_fifo.entry0", "u_ring_stop.u_response_fifo.entry1"]
 to = ["u_ring_stop.u_link.out_data", "u_ring_stop.u_link.send_bytes"]
-reason = "response FIFO words are read only after the synchronized write pointer shows them written"
+reason = "response FIFO words are read only after the synchronized write pointer shows them written, and the reset handshake clears both pointers before either side runs"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_stop.u_request_fifo.entry0", "u_ring_stop.u_request_fifo.entry1"]
 to = ["u_ring_stop.u_chain.out_data"]
-reason = "request FIFO words are read only after the synchronized write pointer shows them written"
+reason = "request FIFO words are read only after the synchronized write pointer shows them written, and the reset handshake clears both pointers before either side runs"
 
 # asynchronous resets, each into the synchronizer of its own domain
 [[crossing]]

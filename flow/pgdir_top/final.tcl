@@ -4,8 +4,8 @@ source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) final
 set ::clock_tree_built 1
 # The final database is the routed top after its threshold-voltage ECO
-# (flow/pgdir_top/repair_route.tcl), which changed no wire
-top_load 5_3_repair
+# (flow/pgdir_top/repair_route.tcl) and the ring stop's reset ECO (flow/pgdir_top/ring_eco.tcl)
+top_load 5_4_ring_eco
 
 # List the cells that have no logic
 set physical {}

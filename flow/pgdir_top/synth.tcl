@@ -6,8 +6,9 @@ set design pgdir_top
 source flow/$design/setup.tcl
 set clock_period_ps 1000
 set build build/$design
-set out $build/1_synth.v
-set report_dir $build/reports
+set rtl_dir $::env(TOP_RTL_DIR)
+set out $::env(TOP_SYNTH_OUT)
+set report_dir [file dirname $out]/reports
 file mkdir $report_dir build/lib
 
 # Unpack the slow-corner cells
@@ -39,12 +40,12 @@ foreach macro $macros {
 }
 
 # Read the slice as a black box with its own ports
-read_verilog -lib rtl/pgdir_slice.v
+read_verilog -lib $rtl_dir/pgdir_slice.v
 
 # Read the top RTL, leaving out the slice's own modules
 set rtl_files {}
-foreach file [lsort [glob rtl/*.v]] {
-  if {[string match rtl/pgdir_slice* $file] || [string match rtl/pgdir_sram_* $file]} continue
+foreach file [lsort [glob $rtl_dir/*.v]] {
+  if {[string match pgdir_slice* [file tail $file]] || [string match pgdir_sram_* [file tail $file]]} continue
   lappend rtl_files $file
 }
 puts "synth: $design from [llength $rtl_files] files"
