@@ -318,10 +318,11 @@ top-image: $(TOP)/3_place.odb
 readme-image:
 	convert runs/pgdir_top_6_final.png -resize 420x doc/pgdir_top_small.png
 
-# Early sign-off of the top on its synthesized netlist; CI builds no slice views, so the
-# slice's paths are judged in the whole runs only
+# Early sign-off of the top on its synthesized netlist. CI builds no slice layout, so the slices
+# are read from their committed hand-off views. Without views the run leaves the paths through
+# the slices unjudged and only notes an exception that matches no path.
 ci-top: $(TOP)/1_synth.v
-	signoff run signoff/pgdir_top.toml --early $(TOP)/1_synth.v -D slice_views=$(TOP)/no_views --out build/flow/early_top
+	signoff run signoff/pgdir_top.toml --early $(TOP)/1_synth.v -D slice_views=handoff/base/pgdir_slice --out build/flow/early_top
 
 # Late change of the victim rule: the frozen RTL copied to build/eco/rtl and patched there
 ECO := build/eco

@@ -127,10 +127,12 @@ the detailed route (run `top_route_9`), and the ECO stage on the routed top of c
 
 It runs `scripts/ci.sh`, which prints each step and closes with a count of passed and
 failed steps: the reference model's own test, `signoff run --only lock,design,bench` and
-`--only coverage` at both levels, the four-state reset check, the unit benches with their
-mutants, the slice flow through global placement with its design
-and floorplan checks and `signoff run --early`, the top's early sign-off on its synthesized
-netlist, and mutants at both levels. `.ci/run` installs what it needs and calls it.
+`--only coverage` at both levels of the base design and, on the RTL that `make eco-rtl`
+patches, of the changed design, the four-state reset check, the unit benches with their
+mutants, the slice flow through global placement with its design and floorplan checks and
+`signoff run --early`, the top's early sign-off on its synthesized netlist with the slice's
+committed views in `handoff/base/pgdir_slice`, and mutants at both levels of both designs.
+`.ci/run` installs what it needs and calls it.
 
 Other targets:
 
