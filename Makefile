@@ -188,7 +188,7 @@ $(TOP_BASE_RTL)/pgdir_top.v: $(TOP)/base_rtl.sha256
 	rm -rf $(TOP)/base
 	mkdir -p $(TOP)/base
 	cp -r rtl $(TOP_BASE_RTL)
-	patch -s -R -d $(TOP)/base -p1 < eco/ring_reset.patch
+	patch -s -R -d $(TOP)/base -p1 < eco/ring_reset.patch || { rm -rf $(TOP)/base; exit 1; }
 
 $(TOP)/synth.sha256: $(TOP_BASE_RTL)/pgdir_top.v FORCE
 	@$(STAMP) $@ $$(ls $(TOP_BASE_RTL)/*.v) flow/pgdir_top/synth.tcl flow/pgdir_top/setup.tcl
@@ -376,7 +376,7 @@ $(ECO)/rtl/pgdir_slice_sharer.v: $(ECO)/rtl.sha256
 	rm -rf $(ECO)/rtl
 	mkdir -p $(ECO)
 	cp -r rtl $(ECO)/rtl
-	patch -s -d $(ECO) -p1 < eco/victim_rule.patch
+	patch -s -d $(ECO) -p1 < eco/victim_rule.patch || { rm -rf $(ECO)/rtl; exit 1; }
 
 eco-rtl: $(ECO)/rtl/pgdir_slice_sharer.v
 
