@@ -13,7 +13,8 @@ Top-level ports
 
 Every port except the ring is synchronous to ``clk``. Inputs are sampled, and outputs
 change, at the rising edge. A valid/ready transfer takes place at an edge where both are
-high.
+high. A completion holds valid and its word until it is accepted, and a requester may drop
+valid while its ready is low.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,9 @@ A request names a page of the pooled space, the host that asks and what it asks 
 
 A request fails the format check when its opcode is 3, when any reserved bit is set, or
 when page bit 30 differs from ``CONTROL.HALF``. It then completes with status
-``FORMAT_ERROR``, changes no directory state and increments ``FORMAT_ERRORS``.
+``FORMAT_ERROR``, changes no directory state and increments ``FORMAT_ERRORS``. It takes no
+entry and is not sent to a slice, so it does not step the LFSR, and its completion is not
+ordered with the requests of its set.
 
 .. list-table:: Effect of a well-formed request
    :header-rows: 1
@@ -320,9 +323,11 @@ Snoops
 ------
 
 A snoop asks one host to give up or downgrade its copy of a page. The subsystem sends a
-snoop only while it holds a credit. Its credit count is 8 after ``rst_n`` and gains one
-for each ``snp_credit`` pulse up to 15. A pulse that arrives while 15 credits are held,
-and no snoop is sent in that cycle, is lost. Every snoop gets one response.
+snoop only while it holds a credit. Its credit count is 8 after ``rst_n``. Each ``clk``
+cycle with ``snp_credit`` high is one pulse. The count gains a pulse two cycles after it is
+on ``snp_credit`` and gives up a credit in the cycle in which ``snp_valid`` shows the snoop,
+and a pulse that would take it above 15 is lost. ``STATUS`` shows this count. Every snoop
+gets one response.
 
 .. list-table:: Snoop word (``snp_data``)
    :header-rows: 1
@@ -360,13 +365,14 @@ and no snoop is sent in that cycle, is lost. Every snoop gets one response.
      - the snoop's entry
    * - 8:5
      - ``host``
-     - the answering host
+     - the answering host, not checked
    * - 31:9
      - reserved
      - ignored
 
-Responses may arrive in any order and in consecutive cycles. A response for an entry
-that has no snoop outstanding is dropped and counted in ``SNOOP_ERRORS``. A transaction
+Responses may arrive in any order and in consecutive cycles. A snoop is outstanding from
+the cycle before ``snp_valid`` shows it until its response. A response for an entry that
+has no snoop outstanding is dropped and counted in ``SNOOP_ERRORS``. A transaction
 with snoops completes after its last response.
 
 Ordering
@@ -385,7 +391,8 @@ Ordering
        same cycle, the one that has waited longer in its channel's input register goes
        first, and channel 0 on a tie. A request accepted while that register is full
        waits in a one-entry buffer in front of it and counts from its move into the
-       register, so at most one later request of the other channel can go first
+       register. Until a request is matched, later requests of the other channel for its
+       set can park ahead of it in the replay queue, so up to 66 of them can go first
    * - one page
      - as for one set
    * - different sets
@@ -464,14 +471,16 @@ request frame whose ``hop`` is zero into the core clock domain and sends it down
 register chain. Each node decrements ``node`` in a request that it passes on. The node
 that receives ``node`` equal to zero carries out the access, sets ``response`` and sets
 ``ack`` when the address is mapped. A read returns the register in ``data``, and a write
-returns the data written. A frame that no node took comes back with ``response`` set and
-``ack`` clear. Reads of unmapped addresses return zero.
+returns the data written. A frame that no node took comes back with ``response`` set,
+``ack`` clear, ``node`` five less than sent and its other fields as sent. Reads of unmapped
+addresses return zero.
 
 The core-side chain carries each frame as six bytes on consecutive ``clk`` cycles. The
 ring stop collects a whole frame before it sends it down the chain, and a whole response
 before it sends it on the ring, so a reset of either domain never leaves a partial frame
 behind. A reset of either domain drops any frame in progress in the subsystem, and the
-master must send that request again.
+master must send that request again. ``ring_clk`` may stop between frames. The directory
+keeps serving requests, and both clocks must run during a reset.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +502,8 @@ Top registers (node 0)
      - ``CONTROL``
      - read, write
      - 0
-     - bit 0 ``HALF``: the half of the pooled space that this subsystem serves
+     - bit 0 ``HALF``: the half of the pooled space that this subsystem serves. Write
+       ``HALF`` only after a core reset and before the first request.
    * - 0x08
      - ``FORMAT_ERRORS``
      - read, write clears
@@ -509,7 +519,8 @@ Top registers (node 0)
      - read
      - see meaning
      - bits 5:0 transaction entries in use, bits 14:8 requests in the replay queue,
-       bits 19:16 snoop credits held, saturating at 15 (0x00080000 when idle after reset)
+       bits 19:16 snoop credits held, as counted in section Snoops (0x00080000 when idle
+       after reset)
 
 Slice registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,8 +570,9 @@ Slice registers (nodes 1 to 4)
        ``DOUBLE`` is set. ``ARM`` then clears.
 
 The bit numbers of ``ECC_INJECT`` count within the stored way word: bits 19:0 tag, 21:20
-state, 25:22 owner, 30:26 Hamming check bits and 31 the overall even parity. A lookup that fails
-with ``ECC_ERROR`` writes nothing, so it leaves ``ARM`` set.
+state, 25:22 owner, 30:26 Hamming check bits and 31 the overall even parity. When both bit
+numbers are equal, that bit is inverted once. A lookup that fails with ``ECC_ERROR`` writes
+nothing, so it leaves ``ARM`` set.
 
 The LFSR is a Fibonacci register with taps 16, 14, 13 and 11 that shifts right: the new bit 15 is
 the exclusive OR of bits 0, 2, 3 and 5. Every lookup that the slice reads, whatever its outcome,
@@ -569,19 +581,27 @@ equal to 0, node 2 the slice of 1, node 3 of 2 and node 4 of 3. When one lookup 
 correctable and uncorrectable ways, ``ECC_LOG`` holds the lowest uncorrectable way. Writes to
 read-only registers are acknowledged and change nothing.
 
+Bits that a table does not name read as zero, and writes to them are ignored. Only the
+addresses in the tables are mapped. Any other address, an unaligned one included, is
+unmapped.
+
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released synchronously in
 their own domains. While ``rst_n`` is low and until every slice has cleared its arrays
-after it, ``req0_ready`` and ``req1_ready`` are low, no completion or snoop is valid, and
-``snp_credit`` and ``snp_rsp_valid`` are ignored. The slices clear their 256 sets in
-about 260 cycles after the release. The passing bus is not reset.
+after it, ``req0_ready`` and ``req1_ready`` are low and no completion or snoop is valid.
+The slices clear their 256 sets after the release, and ``req0_ready`` and ``req1_ready``
+rise at the 265th ``clk`` edge after ``rst_n`` rises. ``snp_credit`` and ``snp_rsp_valid``
+are ignored while ``rst_n`` is low, and must stay low from its release until the ready
+signals rise. The passing bus is not reset.
 
 A request frame for this ring stop that arrives during a core reset is either dropped without
 a response or held and carried out after the reset ends; the master must accept both. The ring
-stop takes frames from the second ``ring_clk`` edge after ``ring_rst_n`` rises. A core reset alone clears the directory, the transaction table, the replay queue, the
-snoop credits (to 8), the top and slice registers and the core side of the ring stop.
+stop takes a frame whose first byte is sampled at the third ``ring_clk`` edge after
+``ring_rst_n`` rises, or later. A core reset alone clears the directory, the transaction
+table, the replay queue, the snoop credits (to 8), the top and slice registers and the core
+side of the ring stop.
 Frames in progress in the subsystem are dropped, and the ring side keeps forwarding
 frames for other ring stops. A ring reset alone clears the ring side of the ring stop
 and drops any frame in progress. The directory and its registers keep their contents.
