@@ -278,12 +278,13 @@ victim and the other pages of the set. It is the reason the slice needs no set i
 or bypass.
 
 The match sees all entries allocated in earlier cycles, including the one chosen in the
-cycle before. Channel 1's request is also compared with channel 0's in the same cycle,
-and when both are for one set, channel 0's request goes first and channel 1's waits
-behind it. Freeing the entry at acceptance, and not when the last snoop is answered,
-keeps a completion that waits for ``cplN_ready`` ahead of any later snoop for its set.
-Without it, a host that has not yet received its grant can be snooped for the page,
-answer that it holds nothing, and become a second owner once its grant arrives.
+cycle before. Channel 1's request is also compared with channel 0's in the same cycle, and
+when both are for one set, the one that has waited longer in its input register goes
+first, channel 0 on a tie, and the other waits behind it. Freeing the entry at acceptance,
+and not when the last snoop is answered, keeps a completion that waits for ``cplN_ready``
+ahead of any later snoop for its set. Without it, a host that has not yet received its
+grant can be snooped for the page, answer that it holds nothing, and become a second owner
+once its grant arrives.
 
 A request that must wait is parked in the replay queue, a 64-entry FIFO held in the two
 64x64 arrays. It is parked when its set matches a live entry, or when its slice and set
@@ -688,21 +689,21 @@ parasitics and no driving cell on ``clk``. They exceed the share by 5.3 ps at SS
      - 100.8 to 158.9 ps
      - 80.5 to 91.6 ps
 
-The top's clock
-stage builds the register trees of ``clk`` and ``ring_clk`` first, with clusters of at
-most 20 sinks within 40 um, and hangs each register file's clock pins one level above its
-nearest leaf buffer. It then builds the trunk: a repeater midway between the port and the
-split point, the split point midway between the two slice pin columns, and one tap buffer
-for each column, on nets of twice the signal width and spacing up to the tap buffers. The
-two tap nets, from each tap buffer to its pair of slice pins, are routed at the signal width
-and spacing, because a slice's clock pin is one M5 track on the slice's edge and its gcell
-lies under the slice's obstruction. The register tree hangs on the split point. The tree
-builder builds the clock gates' tree apart from the registers' tree, so the flow next puts
-delay buffers ahead of the earlier root until the two roots' mean register latencies agree
-within 12 ps (one buffer in run ``top_clock_9``, 336.6 against 351.7 ps before it). Finally
-the flow compares the top's mean register latency at SS with the trunk's arrival at the
-slice pins plus the slice's own latency, and inserts delay buffers ahead of the register
-tree or ahead of the taps until the two agree within 12 ps.
+The top's clock stage builds the register trees of ``clk`` and ``ring_clk`` first, with
+leaf clusters of at most 16 registers within 25 um and clock gates in fours within 40 um,
+and hangs each register file's clock pins one level above its nearest leaf buffer. It then
+builds the trunk: a repeater midway between the port and the split point, the split point
+midway between the two slice pin columns, and one tap buffer for each column, on nets of
+twice the signal width and spacing up to the tap buffers. The two tap nets, from each tap
+buffer to its pair of slice pins, are routed at the signal width and spacing, because a
+slice's clock pin is one M5 track on the slice's edge and its gcell lies under the slice's
+obstruction. The register tree hangs on the split point. The tree builder builds the clock
+gates' tree apart from the registers' tree, so the flow next puts delay buffers ahead of
+the earlier root until the two roots' mean register latencies agree within 12 ps (one
+buffer in run ``top_clock_9``, 336.6 against 351.7 ps before it). Finally the flow
+compares the top's mean register latency at SS with the trunk's arrival at the slice pins
+plus the slice's own latency, and inserts delay buffers ahead of the register tree or
+ahead of the taps until the two agree within 12 ps.
 
 After the detailed route, the routed top's ECO may swap a leaf buffer or a clock gate copy
 for its twin of another threshold voltage, which has the same layout, to move its registers'
@@ -767,7 +768,8 @@ cover the handshake. The reset distribution inside the core (the synchronizer, t
 slice's register and the first synchronous edge) needs about four ``clk`` edges.
 
 After ``rst_n`` is released, ``req0_ready`` and ``req1_ready`` stay low until every slice
-has cleared its arrays (about 260 cycles).
+has cleared its arrays. The interface guide gives the edge at which they rise
+(Palletjack-DIR interface, section Resets).
 
 The ring stop collects each frame whole, in both directions, before it passes it on. The
 core-side chain carries a frame as six bytes on consecutive cycles with idle cycles
