@@ -387,7 +387,8 @@ Ordering
      - carried out one at a time in the order accepted
    * - one set, both channels
      - carried out one at a time; the order between the channels is free, but neither
-       channel is overtaken without limit. Of two requests for one set that meet in the
+       channel is overtaken without limit while both channels' completions are accepted.
+       Of two requests for one set that meet in the
        same cycle, the one that has waited longer in its channel's input register goes
        first, and channel 0 on a tie. A request accepted while that register is full
        waits in a one-entry buffer in front of it and counts from its move into the
