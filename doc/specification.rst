@@ -758,9 +758,10 @@ pass on a stale byte. The handshake runs in four steps:
 
 The phase registers take no reset, so at power-up the two sides can stand in any pair of
 phases. A side whose own reset is asserted leaves the done phase for the run phase and from
-there asks for a stop again. When both resets are asserted from power-up at their minimum
-lengths, both sides therefore pass through the stop and clear steps before either is
-released, whatever their power-up phases and pointers.
+there asks for a stop again, and it holds the clear phase until its reset ends. When both
+resets are asserted from power-up at their minimum lengths, both sides therefore pass
+through the stop and clear steps before either is released, whatever their power-up
+phases and pointers.
 
 The minimum length covers this handshake. With two-stage synchronizers, the stop request
 into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgment into
@@ -769,9 +770,10 @@ into ``ring_clk`` takes up to three ``ring_clk`` edges (12 ns), the acknowledgme
 ``ring_clk`` edges (12 ns). That is about 29 ns in the worst case, against the 32 ns of 8
 ``ring_clk`` or 32 ``clk`` cycles. A ring reset alone takes the same path with the roles
 exchanged and is shorter. The reset must meet both counts. At the nominal periods they
-are the same 32 ns. The handshake settles only with at least two ``clk`` edges between
-``ring_clk`` edges. With both clocks at one rate, as at 10 ns in ``shift``, the two sides can
-keep stepping round the phases after the release, and the ring stop then takes no frame.
+are the same 32 ns, and when both clocks run at 10 ns in ``shift`` the 32 ``clk`` cycles
+cover the handshake too. With both clocks at one rate, a ring reset asserted within a few
+cycles of a core reset's release can let one byte of a request frame onto the core-side
+chain, which the register nodes drop as a partial frame.
 The reset distribution inside the core (the synchronizer, the slice's register and the
 first synchronous edge) needs about four ``clk`` edges.
 
@@ -1319,11 +1321,11 @@ that no reader takes a frame that nobody sent, that no pointer other than zero i
 while the far side runs, and that both sides run from the end of the later reset on. It
 leaves out traffic, the full flag, the FIFO entries and a reset asserted again after its
 release. The run ``pgdir_ring_reset`` has three to five ``clk`` edges per ``ring_clk``
-edge, ``pgdir_ring_reset_shift`` at most two edges of one clock between edges of the
-other, and ``pgdir_ring_reset_unmended`` takes out the step from DONE to RUN while its
-own reset is held and must fail. At equal clock rates the two sides can keep stepping
-through the phases after both resets have ended, so ``pgdir_ring_reset_shift`` fails on
-this handshake.
+edge and ``pgdir_ring_reset_shift`` at most two edges of one clock between edges of the
+other. Two runs must fail: ``pgdir_ring_reset_done_wait`` lets DONE wait for the far side
+while its own reset is held, and a reader then takes a frame that nobody sent, and
+``pgdir_ring_reset_clear_wait`` lets CLEAR leave on a far side in RUN while its own reset
+is held, and at the shift ratio the two sides then keep stepping round the phases.
 
 The self-checking testbench drives the top and keeps its own model of the directory. It
 accepts any victim that the rule allows among tied ways and learns the choice from the

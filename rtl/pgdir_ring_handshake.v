@@ -51,8 +51,11 @@ module pgdir_ring_handshake (
           cleared <= 1'b1;
         end
       end
+      // Hold CLEAR while the own reset is held, so that a brief RUN of the far
+      // side cannot take this side out of it. With both clocks at one rate the
+      // two sides could otherwise keep stepping round the phases.
       CLEAR: begin
-        if ((far_cleared && rst_n) || (far == RUN)) begin
+        if ((far_cleared || (far == RUN)) && rst_n) begin
           state <= DONE;
         end
         cleared <= 1'b0;

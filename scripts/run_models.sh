@@ -23,22 +23,14 @@ runs=(
   "pgdir_pipeline_two_snoops pgdir_pipeline SNOOP_COUNT=2"
   "pgdir_ring_reset pgdir_ring_reset"
   "pgdir_ring_reset_shift pgdir_ring_reset CLK_EDGES_MIN=0 CLK_EDGES_MAX=2 RING_EDGES_MAX=2"
-  "pgdir_ring_reset_unmended pgdir_ring_reset MENDED=0"
+  "pgdir_ring_reset_done_wait pgdir_ring_reset DONE_STEP=0"
+  "pgdir_ring_reset_clear_wait pgdir_ring_reset CLEAR_HOLD=0 CLK_EDGES_MIN=0 CLK_EDGES_MAX=2 RING_EDGES_MAX=2"
 )
 
 # Runs that must break a property, to show that the model tells a known fault
 declare -A must_fail=(
-  [pgdir_ring_reset_unmended]='invariant "no reader takes a frame that nobody sent" failed'
-)
-
-# Runs whose failure is a miss listed in signoff/pending: the pending row's key and the
-# property that the run breaks. A pass while the row stands fails, so that the row goes.
-pending=$root/signoff/pending
-declare -A listed_key=(
-  [pgdir_ring_reset_shift]=ring_stop_equal_clocks
-)
-declare -A listed_property=(
-  [pgdir_ring_reset_shift]='invariant "both sides run once both resets have ended" failed'
+  [pgdir_ring_reset_done_wait]='invariant "no reader takes a frame that nobody sent" failed'
+  [pgdir_ring_reset_clear_wait]='invariant "both sides run once both resets have ended" failed'
 )
 
 # Print the broken property and the power-up state of its trace
@@ -89,34 +81,7 @@ for run in "${runs[@]}"; do
   # Report the outcome
   explored=$(grep -E '^\s*[0-9]+ states, ' "$log" | tail -n 1 | sed 's/^\s*//')
   expected=${must_fail[$model]:-}
-  key=${listed_key[$model]:-}
-  if [ -n "$key" ]; then
-    property=${listed_property[$model]}
-    if ! grep -qE "^$key[[:space:]]+[^[:space:]]" "$pending"; then
-      listed=0
-    else
-      listed=1
-    fi
-    if [ "$code" -eq 124 ]; then
-      echo "run_models: $model: FAIL, over ${limit} s"
-      failed=1
-    elif [ "$code" -eq 0 ] && grep -q 'No error found' "$log"; then
-      if [ $listed -eq 1 ]; then
-        echo "run_models: $model: PASS in ${seconds} s, so the row $key must be removed from signoff/pending"
-        failed=1
-      else
-        echo "run_models: $model: PASS in ${seconds} s: $explored"
-      fi
-    elif [ $listed -eq 1 ] && grep -qF "$property" "$log"; then
-      echo "run_models: $model: FAIL, a listed miss in signoff/pending ($key), in ${seconds} s: $explored"
-      show_error
-    else
-      echo "run_models: $model: FAIL in ${seconds} s: $explored"
-      show_error
-      failed=1
-    fi
-    echo "run_models: $model: trace in $log"
-  elif [ -n "$expected" ]; then
+  if [ -n "$expected" ]; then
     if [ "$code" -ne 0 ] && [ "$code" -ne 124 ] && grep -qF "$expected" "$log"; then
       echo "run_models: $model: fails as expected in ${seconds} s: $explored"
       show_error

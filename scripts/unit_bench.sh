@@ -7,10 +7,9 @@ cd "$(dirname "$0")/.."
 rtl=rtl
 out=build/unit_bench
 mutant_folder=
-pending=signoff/pending
 
 usage() {
-  echo "usage: scripts/unit_bench.sh [--rtl FOLDER] [--out FOLDER] [--mutant FOLDER] [--pending FILE]"
+  echo "usage: scripts/unit_bench.sh [--rtl FOLDER] [--out FOLDER] [--mutant FOLDER]"
 }
 
 fail() {
@@ -25,7 +24,6 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --mutant) mutant_folder=${2:?}; shift 2 ;;
-    --pending) pending=${2:?}; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -45,7 +43,7 @@ if [ -z "${FLOW_HOME:-}" ]; then
 fi
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 benches="tb/unit/pgdir_first_credit_tb.sv tb/unit/pgdir_slice_stand_in.sv tb/unit/pgdir_completion_tb.sv tb/unit/pgdir_ring_stop_tb.sv"
-for file in $benches $pending $kit_cells macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v \
+for file in $benches $kit_cells macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v \
     "$rtl/pgdir_top.v" "$rtl/pgdir_top_dispatch.v" "$rtl/pgdir_top_completion.v" "$rtl/pgdir_top_completion_channel.v" \
     "$rtl/pgdir_ring_stop.v" "$rtl/pgdir_ring_handshake.v"; do
   [ -r "$file" ] || fail "cannot read $file"
@@ -138,7 +136,8 @@ edit_line() {
 # Copy the RTL and make one mutant by hand. Mutants 7 and 11 sit in one instance of a shared
 # module, so the copy gives the module a MUTANT parameter and sets it on that instance alone.
 # Mutant done_wait puts back release 1.0's DONE phase in both reset handshakes, which waits
-# for the far side even while its own reset is held.
+# for the far side even while its own reset is held, and clear_wait its CLEAR phase, which
+# leaves on a far side seen in RUN even while its own reset is held.
 make_mutant() {
   local number=$1
   local folder=$2
@@ -159,12 +158,15 @@ make_mutant() {
     done_wait)
       edit_line "$folder/pgdir_ring_handshake.v" 's/^        if ((far == DONE) || (far == RUN) || (far == STOP) || !rst_n) begin/        if ((far == DONE) || (far == RUN) || (far == STOP)) begin/'
       ;;
+    clear_wait)
+      edit_line "$folder/pgdir_ring_handshake.v" 's/^        if ((far_cleared || (far == RUN)) \&\& rst_n) begin/        if ((far_cleared \&\& rst_n) || (far == RUN)) begin/'
+      ;;
   esac
 }
 
 # Run every bench on the RTL
 status=0
-for bench in first_credit completion ring_stop; do
+for bench in first_credit completion ring_stop ring_stop_equal; do
   result=0
   run_bench $bench "$rtl" "$out" || result=$?
   if [ $result -eq 0 ]; then
@@ -175,38 +177,9 @@ for bench in first_credit completion ring_stop; do
   fi
 done
 
-# Judge the equal-clock run by its row in the pending list. Its failure is a listed miss only
-# while the row stands and only if the ring stop answered nothing, and a pass with the row
-# still there fails, so that the row goes once the handshake no longer keeps stepping with
-# both clocks at one rate.
-key=ring_stop_equal_clocks
-reason=$(sed -n "s/^$key[[:space:]]\{1,\}//p" "$pending" | head -1)
-listed=0
-grep -qE "^$key([[:space:]]|\$)" "$pending" && listed=1
-result=0
-run_bench ring_stop_equal "$rtl" "$out" || result=$?
-if [ $listed -eq 1 ] && [ -z "$reason" ]; then
-  echo "unit_bench: the row $key in $pending gives no reason"
-  status=1
-elif [ $result -eq 0 ] && [ $listed -eq 1 ]; then
-  echo "unit_bench: ring_stop_equal passed on $rtl, so the row $key must be removed from $pending"
-  status=1
-elif [ $result -eq 0 ]; then
-  echo "unit_bench: ring_stop_equal passed on $rtl"
-elif [ $result -eq 1 ] && [ $listed -eq 1 ] && \
-    grep -m 1 "failure" "$out/ring_stop_equal.log" | grep -q "no response to .* and ring_out stayed idle"; then
-  echo "unit_bench: ring_stop_equal FAILED, a listed miss in $pending: $reason"
-elif [ $result -eq 1 ] && [ $listed -eq 1 ]; then
-  echo "unit_bench: ring_stop_equal FAILED otherwise than the listed miss: $(grep -m 1 "failure" "$out/ring_stop_equal.log")"
-  status=1
-else
-  echo "unit_bench: ring_stop_equal FAILED on $rtl"
-  status=1
-fi
-
 # Check that each mutant fails
 if [ -n "$mutant_folder" ]; then
-  for pair in 7:first_credit 11:completion done_wait:ring_stop; do
+  for pair in 7:first_credit 11:completion done_wait:ring_stop clear_wait:ring_stop_equal; do
     number=${pair%%:*}
     bench=${pair#*:}
     folder=$mutant_folder/mutant_$number
@@ -217,7 +190,7 @@ if [ -n "$mutant_folder" ]; then
     run_bench $bench "$folder/rtl" "$folder" || result=$?
     case $result in
       1)
-        echo "unit_bench: mutant $number caught: $(grep -m 1 "^$bench: failure" "$folder/$bench.log")"
+        echo "unit_bench: mutant $number caught: $(grep -m 1 ": failure" "$folder/$bench.log")"
         ;;
       0)
         echo "unit_bench: mutant $number survived $bench, so the bench cannot see it"

@@ -1,7 +1,9 @@
 -- Palletjack-DIR ring stop reset model
 
 const
-  MENDED : 1;
+  -- 0 gives release 1.0's DONE and CLEAR phases, which leave while the own reset is held
+  DONE_STEP : 1;
+  CLEAR_HOLD : 1;
 
   -- Pointer values at power-up, the first N of the Gray sequence 00, 01, 11, 10
   POWER_UP_VALUES : 4;
@@ -126,11 +128,14 @@ begin
       return PHASE_CLEAR;
     endif;
   case PHASE_CLEAR:
-    if (far_cleared(s) & !reset) | far_phase = PHASE_RUN then
+    if CLEAR_HOLD = 1 & (far_cleared(s) | far_phase = PHASE_RUN) & !reset then
+      return PHASE_DONE;
+    endif;
+    if CLEAR_HOLD = 0 & ((far_cleared(s) & !reset) | far_phase = PHASE_RUN) then
       return PHASE_DONE;
     endif;
   case PHASE_DONE:
-    if far_phase = PHASE_DONE | far_phase = PHASE_RUN | far_phase = PHASE_STOP | (MENDED = 1 & reset) then
+    if far_phase = PHASE_DONE | far_phase = PHASE_RUN | far_phase = PHASE_STOP | (DONE_STEP = 1 & reset) then
       return PHASE_RUN;
     endif;
   endswitch;

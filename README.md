@@ -151,7 +151,7 @@ netlists in Icarus and checks each of the 40 top segments and the 8 slice chains
 `make unit-bench` runs the unit benches of the first-credit gate, the completion unit and the
 ring stop's resets, and checks that each fails with its mutant. The ring stop bench runs as
 `ring_stop` with its two clock setups at 1 and 4 ns, and as `ring_stop_equal` with both clocks
-at 10 ns, which fails and is judged by its row `ring_stop_equal_clocks` in `signoff/pending`.
+at 10 ns.
 
 ## Tools
 
