@@ -1,15 +1,18 @@
 # Top ring stop reset ECO on the routed database
 #
-# The ring stop's reset handshake leaves its done phase while its own reset is held. In each
-# handshake only the high phase bit changes: its next state is held low in the done phase
-# while the side's reset is asserted. One OA31 before the register's data pin does that:
+# Each reset handshake of the ring stop leaves its done phase while its own reset is held, and
+# holds its clear phase then. Both change one phase bit's next state only while the side's reset
+# is asserted. The high bit is held low in the done phase, and the low bit is held high in the
+# clear phase when the far side shows run:
 #
-#   D = (!state[1] | state[0] | rst_n) & D_base
+#   D[1] = (!state[1] | state[0] | rst_n) & D_base[1]                        OA31
+#   D[0] = D_base[0] | (state[1] & state[0] & !rst_n & !far[1] & !far[0])   AND5, OR2
 #
-# The register's own QN gives !state[1]. state[0] and rst_n are taken from the nearest net of
-# the right polarity in the inverter and buffer tree of state[0]'s QN and of the reset
-# synchronizer's QN. Only the new cells move in placement, and only the touched nets are routed
-# again. Reads 5_3_repair.odb, writes 5_4_ring_eco.odb.
+# The registers' QN pins give !state[1], !far[1] and !far[0] (far is the far-phase
+# synchronizer's last stage). state[1], state[0], rst_n and !rst_n are taken from the nearest
+# net of the right polarity in the inverter and buffer tree of a register's QN. Only the new
+# cells move in placement, and only the touched nets are routed again. Reads 5_3_repair.odb,
+# writes 5_4_ring_eco.odb.
 
 source flow/pgdir_top/common.tcl
 set ::env(FLOW_STAGE) route
@@ -20,7 +23,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
-set gate_cell OA31x2_ASAP7_75t_L
+set high_cell OA31x2_ASAP7_75t_L
+set term_cell AND5x1_ASAP7_75t_L
+set low_cell OR2x2_ASAP7_75t_L
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set handshakes {
@@ -126,42 +131,69 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Put the gate before each handshake's high phase register
-set master [[ord::get_db] findMaster $gate_cell]
-if {$master eq "NULL"} {
-  error "ring eco: no master $gate_cell"
+# Make one new cell, connect its pins and place it beside a register
+proc eco_cell {master_name name pins register} {
+  global block gates
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ring eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set box [$register getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+  lappend gates $inst
+  return $inst
 }
+
+# Move a register's D pin onto a new net and return the net it left
+proc eco_split_d {register name} {
+  global block
+  set base [eco_net $register D]
+  set net [odb::dbNet_create $block $name]
+  [$register findITerm D] disconnect
+  [$register findITerm D] connect $net
+  return [list $base $net]
+}
+
+# Put the gates before each handshake's phase registers
 set touched {}
 set gates {}
 foreach {side handshake reset} $handshakes {
   set high [eco_inst [format {%s.state\[1\]} $handshake]]
   set low [eco_inst [format {%s.state\[0\]} $handshake]]
+  set far_high [eco_inst [format {%s.u_far_sync.stage2\[1\]} $handshake]]
+  set far_low [eco_inst [format {%s.u_far_sync.stage2\[0\]} $handshake]]
   set synchronizer [eco_inst $reset.stage2]
-  set base_d [eco_net $high D]
   set high_qn [eco_net $high QN]
+  set far_high_qn [eco_net $far_high QN]
+  set far_low_qn [eco_net $far_low QN]
+  lassign [eco_nearest [eco_net $high QN] 1 $high] high_true high_distance
   lassign [eco_nearest [eco_net $low QN] 1 $high] low_true low_distance
   lassign [eco_nearest [eco_net $synchronizer QN] 1 $high] reset_n reset_distance
+  lassign [eco_nearest [eco_net $synchronizer QN] 0 $low] in_reset in_reset_distance
 
-  set gate [odb::dbInst_create $block $master ring_eco_${side}_phase]
-  set gate_net [odb::dbNet_create $block ring_eco_${side}_phase_d]
-  [$high findITerm D] disconnect
-  [$high findITerm D] connect $gate_net
-  [$gate findITerm Y] connect $gate_net
-  [$gate findITerm A1] connect $high_qn
-  [$gate findITerm A2] connect $low_true
-  [$gate findITerm A3] connect $reset_n
-  [$gate findITerm B1] connect $base_d
-  set box [$high getBBox]
-  $gate setLocation [$box xMax] [$box yMin]
-  $gate setPlacementStatus PLACED
-  lappend gates $gate
+  # High bit: held low in DONE while the reset is asserted
+  lassign [eco_split_d $high ring_eco_${side}_phase1_d] high_base high_d
+  eco_cell $high_cell ring_eco_${side}_phase1 [list Y $high_d A1 $high_qn A2 $low_true A3 $reset_n B1 $high_base] $high
 
-  eco_note "$side: [$gate getName] $gate_cell before [$high getName]/D"
-  eco_note "  A1 [$high_qn getName] (QN of [$high getName])"
-  eco_note [format "  A2 %s (state\[0\], driver %.1f um away)" [$low_true getName] $low_distance]
-  eco_note [format "  A3 %s (rst_n of %s, driver %.1f um away)" [$reset_n getName] $reset $reset_distance]
-  eco_note "  B1 [$base_d getName] (the base next state), Y [$gate_net getName]"
-  foreach net [list $base_d $high_qn $low_true $reset_n] {
+  # Low bit: held high in CLEAR while the reset is asserted and the far side shows RUN
+  lassign [eco_split_d $low ring_eco_${side}_phase0_d] low_base low_d
+  set term [odb::dbNet_create $block ring_eco_${side}_clear_hold]
+  eco_cell $term_cell ring_eco_${side}_clear_term [list Y $term A $high_true B $low_true C $in_reset D $far_high_qn E $far_low_qn] $low
+  eco_cell $low_cell ring_eco_${side}_phase0 [list Y $low_d A $low_base B $term] $low
+
+  eco_note "$side: OA31 before [$high getName]/D, AND5 and OR2 before [$low getName]/D"
+  eco_note "  !state\[1\] [$high_qn getName], !far\[1\] [$far_high_qn getName], !far\[0\] [$far_low_qn getName] (QN pins)"
+  eco_note [format "  state\[1\] %s (driver %.1f um away), state\[0\] %s (%.1f um)" [$high_true getName] $high_distance \
+    [$low_true getName] $low_distance]
+  eco_note [format "  rst_n %s (%.1f um), !rst_n %s (%.1f um) of %s" [$reset_n getName] $reset_distance \
+    [$in_reset getName] $in_reset_distance $reset]
+  eco_note "  base next states [$high_base getName] and [$low_base getName]"
+  foreach net [list $high_base $low_base $high_qn $high_true $low_true $reset_n $in_reset $far_high_qn $far_low_qn] {
     if {[lsearch -exact $touched $net] < 0} {
       lappend touched $net
     }
