@@ -218,3 +218,59 @@ merged, and its findings are kept in the run record of its attempt.
        Attempts are made on branches and merged only when whole runs at both levels show
        nothing open but the grade.
      - ``signoff lock``; the slices' whole runs at 952 ps
+
+Ring stop reset review
+----------------------
+
+The mend of the ring stop's reset handshake was reviewed once against the requirements and
+the specification, with simulations of the ring stop from every power-up value of both
+handshakes and with traffic under single and repeated resets. The first version of the mend
+(DONE leaves while its own reset is held) passed near the nominal clock ratio and was fixed
+where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - With both clocks at 10 ns, the two handshakes keep stepping round their phases after
+       both resets (release 1.0 as well): a side in CLEAR under reset leaves on the far
+       side's brief RUN, and each side's RUN takes the other out of CLEAR. The step from
+       DONE to RUN under reset can start the same round from a second reset of the core
+       while the ring is held.
+     - moderate
+     - CLEAR leaves only once the side's own reset has ended.
+     - ring stop bench run ``ring_stop_equal`` and its mutant ``clear_wait``; Murphi runs
+       ``pgdir_ring_reset_shift`` and ``pgdir_ring_reset_clear_wait``
+   * - RS-2
+     - With both clocks at 10 ns, a ring reset asserted a few cycles before a core reset's
+       release takes the core's CLEAR from before the release as its stop acknowledgment,
+       clears its write pointer while the core runs, and one byte of a held request reaches
+       the core-side chain.
+     - minor
+     - None in this release: the byte is a partial frame, which the register nodes drop,
+       for a request that the interface guide lets the ring stop drop during a reset. It
+       does not occur at the nominal clock ratio. The specification states it.
+     - not covered by a test
+   * - RS-3
+     - The interface guide said that the ring stop takes frames from the second ``ring_clk``
+       edge after ``ring_rst_n`` rises; a frame whose first byte comes at that edge is lost.
+     - minor
+     - The interface guide names the third edge.
+     - ring stop bench (accesses at the third edge)
+   * - RS-4
+     - The specification said that request frames for this ring stop are dropped during a
+       core reset; the ring side holds one and carries it out after the reset.
+     - minor
+     - The specification follows the interface guide: dropped or held.
+     - documents only
+
+The review found the mend sound near the nominal ratio: from all 16,384 power-up values of
+the handshakes and their synchronizers, with random pointers and a random metastability
+window, no frame left with no input and every side ran after the resets, at 4:1 and with
+either clock 5% off, and every phase step changes one bit.
