@@ -15,24 +15,38 @@ and its two payload arrays. It is made by `make readme-image` from
 
 ## Status
 
-Release 1.1, the 1.05 GHz grade (core clock 952 ps, ring clock 3,808 ps), is in progress and
-not signed off: the design is SIGNOFF OPEN under the limits of release 1.1, with the period
-goal of the top open in both designs (`signoff/pending`).
+The mend of the ring stop's reset handshake (release 1.0.1) is in progress and not signed
+off at the top. Under the current limits, which hold the period goal of the 1.05 GHz grade,
+the design is SIGNOFF OPEN; release 1.0 signed off under its own limits at its commit.
 
-* Both slices sign off at 952 ps on the layouts of release 1.0, which their flow stages rebuild
-  byte for byte: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_11`) and
+* The RTL is mended and tested. From power-up, with both resets at their minimum lengths,
+  release 1.0's handshake could leave power-up FIFO entries to be read as frames, and with
+  both clocks at one rate the two handshakes could keep stepping round their phases after
+  the resets. `rtl/pgdir_ring_handshake.v` now leaves DONE and holds CLEAR while its own
+  reset is held. The ring stop bench (`make unit-bench`) and the Murphi model
+  `pgdir_ring_reset` (`make model`) show both faults on release 1.0's handshake and none on
+  the mended one (`runs/ring_stop_reset.rst`).
+* The top is mended by an ECO on the routed top of release 1.0, six cells before the
+  handshakes' phase registers (`flow/pgdir_top/ring_eco.tcl`), so that its layout, timing
+  closure and ECOs stay those of release 1.0. The stage's netlist edit and placement were run
+  on the placed top. Its route, and the whole runs of `pgdir_top` and `pgdir_top-eco` with it,
+  flat timing and the scan shift simulation, have not been run yet, so the signed-off top is
+  still that of release 1.0.
+* Both slices are unchanged and sign off at 952 ps on the layouts of release 1.0:
+  `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_11`) and
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_6`), both recorded in
-  `runs/signoff.csv` (`runs/slice_grade_952.rst`).
-* The top does not meet 952 ps yet. Two attempts were judged at the clock stage and the
-  global route and are recorded with their changes as patches in `runs/`
-  (`runs/pgdir_top_grade_1.rst`, `runs/pgdir_top_grade_2.rst`), with a study of the top's
-  grid at the new clock (`runs/pgdir_top_grid_1.rst`). Neither was routed.
-* The top of the main line is still the signed-off top of release 1.0 at 1.0 GHz, below.
+  `runs/signoff.csv` (`runs/slice_grade_952.rst`), and again on the build of the mend.
+* The 1.05 GHz grade (release 1.1) is deferred. The top does not meet 952 ps yet, and its
+  period goal stands in `signoff/pending` for both designs. Two attempts are recorded with
+  their changes as patches in `runs/` (`runs/pgdir_top_grade_1.rst`,
+  `runs/pgdir_top_grade_2.rst`), with a study of the top's grid at the new clock
+  (`runs/pgdir_top_grid_1.rst`).
 
 Release 1.0: both levels of the base design sign off, and the changed design, the base with
 the late victim-rule change, passes the release runs at both levels. The release is the RTL,
 flow and sign-off configuration of commit 5e8b5e7; the commits after it up to 55fc8f0 add
-records only, and later ones belong to release 1.1. The release notes are in
+records only, and later ones belong to the deferred release 1.1 and to the mend of the ring
+stop. The release notes are in
 `doc/release_notes.rst`.
 
 * Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_10`, recorded in
@@ -139,12 +153,13 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make gds views DESIGN=pgdir_slice` | the slice to GDS and its hand-off views (7.3 minutes in `runs/make_signoff_1.rst`) |
-| `make top-gds top-views` | the top around the slice's views: placement, clock tree, routing, GDS and hand-off views (93 minutes in `runs/make_signoff_1.rst`) |
+| `make top-synth` | the top's netlist synthesized from `rtl/`, which the sign-off compares with the layout |
+| `make top-gds top-views` | the top around the slice's views: the base netlist (`rtl/` without `eco/ring_reset.patch`), placement, clock tree, routing, the ECOs on the routed top, the ring stop's reset ECO (`flow/pgdir_top/ring_eco.tcl`), GDS and hand-off views (93 minutes in `runs/make_signoff_1.rst`, before the ECO stages) |
 | `make eco eco-views` | the late victim-rule change by ECO on the routed slice, and its hand-off views |
 | `make top-eco` | the top's layout with the changed slice: its GDS and timing views |
 | `make handoff HANDOFF_RUNS="base_slice=RUN ..."` | hand-off folders in `build/handoff` and `handoff/MANIFEST`; `make handoff-views` also renews the text views in `handoff/` |
 | `make signoff` | both levels and both designs from a clean checkout, `signoff run --record` on each, the scan shift simulation, flat timing and the level checks (2 h 37 min in `runs/make_signoff_1.rst`, outside CI) |
-| `make model` | the two Murphi models (about two minutes) |
+| `make model` | the Murphi models of the protocol, the pipeline and the ring stop's resets |
 
 `scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
 netlists in Icarus and checks each of the 40 top segments and the 8 slice chains.
@@ -182,8 +197,18 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check fails. What remains are thin margins, aims and
+`signoff/pending` holds only the top's period goal of the 1.05 GHz grade, in both designs.
+What remains besides are the top's sign-off of the ring stop's mend, thin margins, aims and
 weaknesses that no check fails on.
+
+* The ring stop's reset ECO on the routed top (`flow/pgdir_top/ring_eco.tcl`) has been run up
+  to its placement only, on the placed top; its route, the final top with it and the top's
+  whole runs, flat timing and scan shift on it are not run (`runs/ring_stop_reset.rst`).
+* With both clocks at one rate, a ring reset asserted a few cycles before a core reset's
+  release can let one byte of a request frame onto the core-side chain, which the register
+  nodes drop (RS-2 in `doc/design_review.rst`); no test covers it.
+* CI now runs the changed design's bench, coverage and mutants too, which takes it well past
+  its aim of 20 minutes.
 
 * Top setup closes only at the ECO on the routed top, with +1.3 ps at SS: the extracted top
   read -61.7 ps, and threshold-voltage swaps of data and clock cells, the last of them a walk
