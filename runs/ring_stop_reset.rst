@@ -122,9 +122,15 @@ What was run
   of each cone, found no difference in any of the four next-state functions, and two
   differences in each when the base netlist took the edited one's place. It is not a
   sign-off check.
-* Not run: the stage's incremental global and detailed route, the final stage, GDS and
-  views, and the whole runs of ``pgdir_top`` and ``pgdir_top-eco``, flat timing and the scan
-  shift simulation on the ECO'd top. The stage starts from ``5_3_repair``, and the rebuild of
+* The stage's lock, incremental global route, legalization, bounded detailed route, antenna
+  check, fill and marker count, copied into a scratch script that put three OA31 cells
+  before three scan flops of the routed slice (``6_final`` of the base slice; a trial of the
+  commands only, not a change of the slice): six nets routed again, the detailed route ended
+  at 0 violations after one attempt, no antenna violation, 0 markers, 6 minutes at three
+  threads.
+* Not run: the stage itself on the routed top, the final stage, GDS and views, and the whole
+  runs of ``pgdir_top`` and ``pgdir_top-eco``, flat timing and the scan shift simulation on
+  the ECO'd top. The stage starts from ``5_3_repair``, and the rebuild of
   release 1.0's routed top on this machine was in the global route's first repair round when
   this record was written (the clock stage took 50 minutes and the initial global route
   54, about twice the times of ``runs/make_signoff_2.rst``).
