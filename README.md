@@ -29,9 +29,9 @@ the design is SIGNOFF OPEN; release 1.0 signed off under its own limits at its c
 * The top is mended by an ECO on the routed top of release 1.0, six cells before the
   handshakes' phase registers (`flow/pgdir_top/ring_eco.tcl`), so that its layout, timing
   closure and ECOs stay those of release 1.0. The stage's netlist edit and placement were run
-  on the placed top. Its route, and the whole runs of `pgdir_top` and `pgdir_top-eco` with it,
-  flat timing and the scan shift simulation, have not been run yet, so the signed-off top is
-  still that of release 1.0.
+  on the placed top, and its route commands on the routed slice. The stage on the routed top,
+  and the whole runs of `pgdir_top` and `pgdir_top-eco` with it, flat timing and the scan
+  shift simulation, have not been run yet, so the signed-off top is still that of release 1.0.
 * Both slices are unchanged and sign off at 952 ps on the layouts of release 1.0:
   `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_11`) and
   `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_6`), both recorded in
@@ -202,8 +202,9 @@ What remains besides are the top's sign-off of the ring stop's mend, thin margin
 weaknesses that no check fails on.
 
 * The ring stop's reset ECO on the routed top (`flow/pgdir_top/ring_eco.tcl`) has been run up
-  to its placement only, on the placed top; its route, the final top with it and the top's
-  whole runs, flat timing and scan shift on it are not run (`runs/ring_stop_reset.rst`).
+  to its placement only, on the placed top, and its route commands were tried on the routed
+  slice. The stage on the routed top, the final top with it and the top's whole runs, flat
+  timing and scan shift on it are not run (`runs/ring_stop_reset.rst`).
 * With both clocks at one rate, a ring reset asserted a few cycles before a core reset's
   release can let one byte of a request frame onto the core-side chain, which the register
   nodes drop (RS-2 in `doc/design_review.rst`); no test covers it.
