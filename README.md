@@ -210,7 +210,6 @@ weaknesses that no check fails on.
   nodes drop (RS-2 in `doc/design_review.rst`); no test covers it.
 * CI now runs the changed design's bench, coverage and mutants too, which takes it well past
   its aim of 20 minutes.
-
 * Top setup closes only at the ECO on the routed top, with +1.3 ps at SS: the extracted top
   read -61.7 ps, and threshold-voltage swaps of data and clock cells, the last of them a walk
   along the worst paths' clock branches, took it to +1.3 ps (`top_repair_20`). Hold is +1.2 ps
