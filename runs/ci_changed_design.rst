@@ -69,4 +69,6 @@ The clean clone's run ended ``17 passed, 1 failed`` in about 60 minutes. The one
 ``coverage_top_eco``, was not the design's: a sign-off process of an earlier, stopped run of
 the same script, which shared the build folder, had written into that step's output folder
 ("holds files that signoff did not write"). The step run again on its own in the clone passed
-(coverage 3 of 3 items). CI now takes well over its aim of 20 minutes.
+(coverage 3 of 3 items). A second clean clone, of commit 5a98e29, ended ``18 passed,
+0 failed`` in about 75 minutes beside the same build. CI now takes well over its aim of
+20 minutes.
