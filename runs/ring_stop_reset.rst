@@ -130,10 +130,11 @@ What was run
   threads.
 * Not run: the stage itself on the routed top, the final stage, GDS and views, and the whole
   runs of ``pgdir_top`` and ``pgdir_top-eco``, flat timing and the scan shift simulation on
-  the ECO'd top. The stage starts from ``5_3_repair``, and the rebuild of
-  release 1.0's routed top on this machine was in the global route's first repair round when
-  this record was written (the clock stage took 50 minutes and the initial global route
-  54, about twice the times of ``runs/make_signoff_2.rst``).
+  the ECO'd top. The stage starts from ``5_3_repair``. The rebuild of release 1.0's routed
+  top on this machine had finished its global route, with its rounds starting at -124.7,
+  -49.4 and -74.0 ps as in ``top_route_9``, and was in its detailed route when this record was
+  last written. Its stages took about twice the times of ``runs/make_signoff_2.rst`` (the
+  clock stage 50 minutes, the global route and its rounds about 3 hours).
 * The base slice and the changed slice were signed off again on this build, beside it:
   ``SIGNOFF PASS pgdir_slice: 30 passed`` and ``SIGNOFF PASS pgdir_slice-eco: 31 passed``,
   with the figures of ``slice_signoff_11`` and ``slice_eco_6``. Their hand-off views came out
