@@ -13,7 +13,7 @@ BLOCK_SETUP := flow/$(DESIGN)/setup.tcl
 SDC := flow/constraints/$(DESIGN).sdc
 STAMP := scripts/stamp.sh
 
-.PHONY: signoff ci-top top-synth top-base-synth top-ring-eco top-place top-groute top-clock top-grt top-route top-repair top-final top-gds top-views top-early top-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
+.PHONY: signoff ci-top top-synth top-base-synth top-ring-eco top-place top-groute top-clock top-grt top-route top-repair top-final top-gds top-views top-early top-image top-final-image readme-image model all synth floorplan place clock route final gds views views-placed ci ci-slice check-floorplan early image ways clean-slice FORCE
 FORCE:
 
 all: gds views
@@ -352,6 +352,14 @@ top-early: $(TOP)/3_place.odb
 
 top-image: $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=pgdir_top SLICE_VIEWS=$(SLICE_VIEWS) openroad -no_init -no_splash -exit -gui flow/pgdir_top/image.tcl
+
+# Pictures of the final top, read from the database already built: the whole die, and the
+# window at the west end where the ring stop's reset ECO stands
+top-final-image:
+	QT_QPA_PLATFORM=offscreen DESIGN=pgdir_top IMAGE_STAGE=6_final openroad -no_init -no_splash -exit -gui scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=pgdir_top IMAGE_STAGE=6_final IMAGE_AREA="0 118 32 146" IMAGE_NAME=6_final_ring_eco \
+	  IMAGE_HIGHLIGHT="ring_eco_*" \
+	  openroad -no_init -no_splash -exit -gui scripts/layout_image.tcl
 
 # Small picture of the routed top for the README (ImageMagick)
 readme-image:
