@@ -267,8 +267,8 @@ Flat timing per instance
 instance's own copy of the slice's netlist and SPEF, in both modes at SS and FF. The worst
 slack of each instance is below, with the class of path that gives it: inside the slice, top
 to slice, slice to top, or inside the top. The top routed by run ``top_route_9``, with the
-ECO of run ``top_repair_20``, was timed with the base slice (``slice_signoff_10``) and with the
-changed slice (``slice_eco_5``).
+ECO of run ``top_repair_20`` and the ring stop's reset ECO of run ``top_ring_eco_1``, was timed
+with the base slice (``slice_signoff_13``) and with the changed slice (``slice_eco_8``).
 
 .. list-table:: Base design, worst slack per instance (ps)
    :header-rows: 1
@@ -280,7 +280,7 @@ changed slice (``slice_eco_5``).
      - Hold, shift, SS
      - Hold, shift, FF
    * - ``u_slice_nw``
-     - +167.2 (slice to top)
+     - +167.3 (slice to top)
      - +7.3 (inside)
      - +39.3 (inside)
      - +43.5 (inside)
@@ -471,16 +471,16 @@ databases with their extracted parasitics and the derates of the constraints:
 
 The arrays' power is what their Liberty states: at the top, 165.0 of the 184.5 mW of the
 workload at TT came from the macros, the slices' models included, in run ``top_signoff_5``;
-the top of ``top_route_9`` with the ECO of ``top_repair_20`` reads 184.7 mW in all (run
-``top_signoff_15``).
+the top of ``top_route_9`` with the ECOs of ``top_repair_20`` and ``top_ring_eco_1`` reads
+187.9 mW in all (run ``top_signoff_17``).
 
 Open items
 ----------
 
-The top signs off in the base design (``top_signoff_15``, ``SIGNOFF PASS pgdir_top``) and
-passes the release run in the changed design (``top_eco_release_3``, ``SIGNOFF PASS
-pgdir_top-eco``), and ``signoff/pending`` is empty. No sign-off check fails; what follows
-are the margins that remain.
+The top of release 1.0.1, release 1.0's routed top with the ring stop's reset ECO, passes
+every sign-off check in both designs but the period goal of the 1.05 GHz grade, which
+``signoff/pending`` holds for both (``top_signoff_17`` and ``top_eco_signoff_12``, ``SIGNOFF
+OPEN``). What follows are the margins that remain.
 
 Setup and hold are met at every corner in both modes, with little margin: +1.3 ps setup at SS
 and +1.2 ps hold at FF, after the routed top's ECO. Slew is met with 6.1 ps to spare: 313.9 ps
@@ -489,7 +489,10 @@ removed 12 of the grid's M2-to-M7 stacks where the detailed route had left signa
 against them, moved one line end of ``net14915`` one M5 track west, off an M4 end-of-line
 spacing to ``u_pass_bus.stage_west_data[452]``, and put six BUFx4 repeaters on five long nets
 that had read over the slew limit, routing only those nets again (and one scan-enable net
-whose pin the router found without access); the static drop is 1.37% of the 1.5% limit.
+whose pin the router found without access). The ring stop's reset ECO then added six cells
+before the reset handshakes' phase registers at the west end and routed their 18 nets, and
+the router's repair went over nearby nets too, with no marker left. The static drop is 1.37%
+of the 1.5% limit.
 
 The netlist comparisons hold the slices' ``scan_in`` pins at 0 with ``scan_en``: they compare
 functional mode, and the scan shift simulation tests the chains through the slices.

@@ -1,6 +1,94 @@
 Palletjack-DIR release notes
 ============================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 mends the reset handshake of the ring stop. From power-up, with both resets at
+their minimum lengths, release 1.0's handshake could leave power-up FIFO entries to be read
+as frames, and with both clocks at one rate the two handshakes could keep stepping round
+their phases after the resets. Each handshake now leaves its done phase, and holds its clear
+phase, while its own reset is held (``rtl/pgdir_ring_handshake.v``; ``eco/ring_reset.patch`` is
+the change as a diff from release 1.0).
+
+* Both levels keep release 1.0's layouts. The slices do not hold the ring stop and are
+  unchanged. The top is release 1.0's routed top with one more ECO stage
+  (``flow/pgdir_top/ring_eco.tcl``): six cells before the two handshakes' phase registers,
+  their 18 nets routed again, no router marker. ``make`` builds the base netlist from
+  ``rtl/`` with the patch taken back out, which repeats release 1.0's netlist byte for byte,
+  and every stage before the new one repeats release 1.0's.
+* The netlist that the sign-off compares with the layout is synthesized from ``rtl/`` as it
+  stands (``make top-synth``).
+* New tests: the ring stop bench (``tb/unit/pgdir_ring_stop_tb.sv``, runs ``ring_stop`` and
+  ``ring_stop_equal`` of ``make unit-bench``, with two mutants) and the Murphi model
+  ``pgdir_ring_reset`` (``make model``). Both fail on release 1.0's handshake.
+* CI also runs the changed design's bench, coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design and level
+     - Run
+     - Verdict
+   * - Base slice
+     - ``slice_signoff_13``
+     - ``SIGNOFF PASS pgdir_slice: 29 passed``
+   * - Base top
+     - ``top_signoff_17``
+     - ``SIGNOFF OPEN``, 29 passed; open: goals (the period goal of the 1.05 GHz grade, in ``signoff/pending``)
+   * - Changed slice
+     - ``slice_eco_8``
+     - ``SIGNOFF PASS pgdir_slice-eco: 30 passed``
+   * - Changed top
+     - ``top_eco_signoff_12``
+     - ``SIGNOFF OPEN``, 29 passed; open: goals (the period goal of the 1.05 GHz grade, in ``signoff/pending``)
+
+The slices are signed off at the 952 ps of the 1.05 GHz grade. The top's SDC still clocks
+``clk`` at 1,000 ps, and the grade's period goal of 0.952 ns stands in ``signoff/pending``
+for both top designs; every other check passes. Flat timing across both levels
+(``scripts/flat_timing.sh``) has no negative slack in either mode at SS and FF for every
+instance of both designs, and the scan shift simulation passes 48 segments on the final
+netlists of both designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base top, 1.0.1 (``top_signoff_17``)
+     - Base top, 1.0 (``top_signoff_15``)
+   * - Setup slack, SS
+     - +1.3 ps
+     - +1.3 ps
+   * - Hold slack, FF
+     - +1.2 ps
+     - +1.2 ps
+   * - Worst slew, SS (limit 320 ps)
+     - 313.9 ps
+     - 313.9 ps
+   * - Static drop (limit 1.5%)
+     - 1.37% VSS, 1.11% VDD
+     - 1.37% VSS, 1.11% VDD
+   * - Port register skew (limit 50 ps)
+     - 37.2 ps
+     - 37.2 ps
+   * - Power, TT workload
+     - 187.9 mW
+     - 184.7 mW
+   * - Cells from synthesis
+     - 38,408
+     - 38,211
+   * - Mutants caught
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Line and branch coverage
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+
+Known limits: those of release 1.0 below, and RS-2 of the design review's ring stop reset
+review (with both clocks at one rate, a ring reset a few cycles before a core reset's release
+can let one byte of a request onto the core-side chain, which the nodes drop), which no test
+covers. The rise in power and in synthesized cells has not been traced.
+
 Release 1.0
 -----------
 

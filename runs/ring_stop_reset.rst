@@ -128,14 +128,62 @@ What was run
   commands only, not a change of the slice): six nets routed again, the detailed route ended
   at 0 violations after one attempt, no antenna violation, 0 markers, 6 minutes at three
   threads.
-* Not run: the stage itself on the routed top, the final stage, GDS and views, and the whole
-  runs of ``pgdir_top`` and ``pgdir_top-eco``, flat timing and the scan shift simulation on
-  the ECO'd top. The stage starts from ``5_3_repair``. The rebuild of release 1.0's routed
-  top on this machine had finished its global route, with its rounds starting at -124.7,
-  -49.4 and -74.0 ps as in ``top_route_9``, and was in its detailed route when this record was
-  last written. Its stages took about twice the times of ``runs/make_signoff_2.rst`` (the
-  clock stage 50 minutes, the global route and its rounds about 3 hours).
-* The base slice and the changed slice were signed off again on this build, beside it:
-  ``SIGNOFF PASS pgdir_slice: 30 passed`` and ``SIGNOFF PASS pgdir_slice-eco: 31 passed``,
-  with the figures of ``slice_signoff_11`` and ``slice_eco_6``. Their hand-off views came out
-  byte for byte as committed.
+* The stage on the routed top (``top_ring_eco_1``, ``make top-gds`` of this build from
+  ``5_3_repair``, 8 threads, 35 minutes). Every net was found as on the placed top; the
+  legalizer put the ring side's OA31 and AND5 at x 2.6 and 2.9 um, west of their registers.
+  The incremental global route left no overflow. The detailed route worked over the whole
+  die in four iterations, at 148, 16, 18 and 0 violations (32 minutes), in its first attempt,
+  with no untouched net taken up for a pin without access; it routed other nets near the new
+  cells again as well. No antenna violation, 0 markers. The final stage read setup +1.3 ps
+  and hold +1.2 ps, as the threshold-voltage ECO had left them.
+* Every stage before it repeated release 1.0: the detailed route's eight iterations at the
+  violation counts of ``top_route_9`` (32,961 down to 16), the stack ECO's 12 stacks at 16
+  markers, the listed wire edit, the slew stage's 0 markers and the same 669 swaps, with
+  setup +1.3 ps and hold +1.2 ps. These stages took about twice the times of
+  ``runs/make_signoff_2.rst`` on this machine (the detailed route 89 minutes at 12 threads,
+  the slew stage 38 minutes, the swaps 15 minutes).
+* The top's hand-off timing views changed in small amounts: about 4,770 of their 35,443
+  lines in each corner, by at most 1.9 ps in an arc's value at SS and 1.0 ps at FF (the
+  clock pin's capacitance 12.9505 to 12.9551 fF at FF), since the route went over nets near
+  the west pins again; the ``rebuilt`` check named 103 entries at SS, 48 at TT and 25 at FF,
+  the most of them on ``pass_in_data`` pins. Their LEF, SDC and latencies did not change. ``make handoff-views`` renewed them before the sign-off runs,
+  whose ``rebuilt`` check had failed on the old ones.
+* The base slice and the changed slice were signed off on this build beside the top's
+  rebuild (``slice_signoff_12``, ``slice_eco_7``), but before the hold of CLEAR reached
+  ``rtl/pgdir_ring_handshake.v``, which the slices' runs read too. The top's first whole runs
+  (``top_signoff_16``, ``top_eco_signoff_11``) therefore failed ``levels`` only, on the
+  slices' stale verdicts, with every other check passing. The slices were signed off again
+  on the final RTL: ``SIGNOFF PASS pgdir_slice: 29 passed`` (``slice_signoff_13``) and
+  ``SIGNOFF PASS pgdir_slice-eco: 30 passed`` (``slice_eco_8``), with the figures of
+  ``slice_signoff_11`` and ``slice_eco_6``. Their hand-off views came out byte for byte as
+  committed.
+
+Sign-off of the top
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``top_signoff_17``
+     - ``SIGNOFF OPEN pgdir_top (not signed off): 29 passed; open: goals`` (the period row of the 1.05 GHz grade)
+   * - ``top_eco_signoff_12``
+     - ``SIGNOFF OPEN pgdir_top-eco (not signed off): 29 passed; open: goals`` (the same row)
+
+``equiv`` passes: the layout's netlist with the six cells equals the netlist synthesized
+from the mended RTL. Setup +1.3 ps at SS and hold +1.2 ps at FF in both modes, the worst
+slew 313.9 ps at SS, the static drop 1.37% (VSS) and the port register skew 37.2 ps are
+release 1.0's figures. The workload's power at TT reads 187.9 mW (184.7 mW in release 1.0),
+and synthesis gives 38,408 cells (38,211); neither rise has been traced.
+
+* Flat timing (``scripts/flat_timing.sh --jobs 3``) passes in both modes at SS and FF in both
+  designs. The worst slacks per instance are those of release 1.0 but one: the setup of
+  ``u_slice_nw`` into the top reads +167.3 ps (+167.2 ps before).
+* The scan shift simulation (``scripts/scan_shift.sh``) passes 48 segments (slice 8, top 40)
+  on the final netlists of both designs.
+* ``scripts/check_levels.tcl`` passes: SLVT 8.7% of the top's cells and 0.0% of the slice's,
+  against 32%.
+* Pictures: ``runs/pgdir_top_6_final.png`` (the die) and ``runs/pgdir_top_6_final_ring_eco.png``
+  (x 0 to 32 um, y 118 to 146 um at the west end, the six cells highlighted), made by
+  ``make top-final-image``.

@@ -38,7 +38,7 @@ pgdir_top,bench_lookups_per_kcycle,2000
 pgdir_top,bench_random_lookups_per_kcycle,1493
 pgdir_top,bench_slice_lookups_per_kcycle,500
 pgdir_top,bench_slow_snoop_lookups_per_kcycle,1553
-pgdir_top,cell_area_um2,6529.94
+pgdir_top,cell_area_um2,6530.79
 pgdir_top,core_area_um2,59925.7
 pgdir_top,die_area_um2,59925.7
 pgdir_top,excepted_endpoints,184
@@ -46,17 +46,17 @@ pgdir_top,exceptions,8
 pgdir_top,hold_slack_ns,0.001171
 pgdir_top,max_delays_ns,15
 pgdir_top,period_ns,1
-pgdir_top,power_mw,184.685
+pgdir_top,power_mw,187.928
 pgdir_top,setup_slack_ns,0.001339
-pgdir_top,synth_cells,38211
+pgdir_top,synth_cells,38408
 pgdir_top,timed_endpoints,30436
-pgdir_top,wire_length_um,570909
+pgdir_top,wire_length_um,571069
 pgdir_top-eco,bench_idle_latency_cycles,11
 pgdir_top-eco,bench_lookups_per_kcycle,2000
 pgdir_top-eco,bench_random_lookups_per_kcycle,1493
 pgdir_top-eco,bench_slice_lookups_per_kcycle,500
 pgdir_top-eco,bench_slow_snoop_lookups_per_kcycle,1553
-pgdir_top-eco,cell_area_um2,6529.94
+pgdir_top-eco,cell_area_um2,6530.79
 pgdir_top-eco,core_area_um2,59925.7
 pgdir_top-eco,die_area_um2,59925.7
 pgdir_top-eco,excepted_endpoints,184
@@ -64,8 +64,8 @@ pgdir_top-eco,exceptions,8
 pgdir_top-eco,hold_slack_ns,0.001171
 pgdir_top-eco,max_delays_ns,15
 pgdir_top-eco,period_ns,1
-pgdir_top-eco,power_mw,184.747
+pgdir_top-eco,power_mw,187.993
 pgdir_top-eco,setup_slack_ns,0.001339
-pgdir_top-eco,synth_cells,38211
+pgdir_top-eco,synth_cells,38408
 pgdir_top-eco,timed_endpoints,30436
-pgdir_top-eco,wire_length_um,570909
+pgdir_top-eco,wire_length_um,571069

@@ -8,90 +8,55 @@ holds four hardened instances of one directory slice, `pgdir_slice`, with 24 SRA
 
 ![The routed top with its four slices](doc/pgdir_top_small.png)
 
-The picture shows the routed top (run `top_route_9` with the ECO of `top_repair_20`): the four slices (north pair at R0,
+The picture shows the routed top (run `top_route_9` with the ECOs of `top_repair_20` and `top_ring_eco_1`): the four slices (north pair at R0,
 south pair at MX) and the spine between them with the top's logic, its two replay arrays
 and its two payload arrays. It is made by `make readme-image` from
 `runs/pgdir_top_6_final.png`.
 
 ## Status
 
-The mend of the ring stop's reset handshake (release 1.0.1) is in progress and not signed
-off at the top. Under the current limits, which hold the period goal of the 1.05 GHz grade,
-the design is SIGNOFF OPEN; release 1.0 signed off under its own limits at its commit.
+Release 1.0.1 mends the ring stop's reset handshake. It is release 1.0's layout at both levels
+with one ECO on the routed top, and under the current limits, which hold the period goal of the
+1.05 GHz grade, every level is signed off but for that goal: the top's runs are SIGNOFF OPEN with
+only the period rows of `signoff/pending` open.
 
-* The RTL is mended and tested. From power-up, with both resets at their minimum lengths,
-  release 1.0's handshake could leave power-up FIFO entries to be read as frames, and with
-  both clocks at one rate the two handshakes could keep stepping round their phases after
-  the resets. `rtl/pgdir_ring_handshake.v` now leaves DONE and holds CLEAR while its own
-  reset is held. The ring stop bench (`make unit-bench`) and the Murphi model
-  `pgdir_ring_reset` (`make model`) show both faults on release 1.0's handshake and none on
-  the mended one (`runs/ring_stop_reset.rst`).
-* The top is mended by an ECO on the routed top of release 1.0, six cells before the
-  handshakes' phase registers (`flow/pgdir_top/ring_eco.tcl`), so that its layout, timing
-  closure and ECOs stay those of release 1.0. The stage's netlist edit and placement were run
-  on the placed top, and its route commands on the routed slice. The stage on the routed top,
-  and the whole runs of `pgdir_top` and `pgdir_top-eco` with it, flat timing and the scan
-  shift simulation, have not been run yet, so the signed-off top is still that of release 1.0.
-* Both slices are unchanged and sign off at 952 ps on the layouts of release 1.0:
-  `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_11`) and
-  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_6`), both recorded in
-  `runs/signoff.csv` (`runs/slice_grade_952.rst`), and again on the build of the mend.
+* RTL: from power-up, with both resets at their minimum lengths, release 1.0's handshake could
+  leave power-up FIFO entries to be read as frames, and with both clocks at one rate the two
+  handshakes could keep stepping round their phases after the resets.
+  `rtl/pgdir_ring_handshake.v` now leaves DONE and holds CLEAR while its own reset is held.
+  The ring stop bench (`make unit-bench`) and the Murphi model `pgdir_ring_reset`
+  (`make model`) show both faults on release 1.0's handshake and none on the mended one
+  (`runs/ring_stop_reset.rst`).
+* Top: the ECO on release 1.0's routed top adds six cells before the handshakes' phase
+  registers (`flow/pgdir_top/ring_eco.tcl`, run `top_ring_eco_1`) and routes their 18 nets
+  with no marker left, so the layout, timing closure and earlier ECOs stay those of
+  release 1.0. `signoff run signoff/pgdir_top.toml`: `SIGNOFF OPEN pgdir_top (not signed off):
+  29 passed; open: goals` (run `top_signoff_17`, recorded in `runs/signoff.csv`), with setup +1.3 ps at SS
+  and hold +1.2 ps at FF as in release 1.0. The changed top, `pgdir_top-eco`:
+  `SIGNOFF OPEN pgdir_top-eco (not signed off): 29 passed; open: goals` (run `top_eco_signoff_12`). Flat timing
+  across both levels and the scan shift simulation pass on the ECO'd top in both designs.
+* Slices: unchanged, signed off at 952 ps on the layouts of release 1.0 against the mended RTL:
+  `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_13`) and
+  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_8`), both recorded.
 * The 1.05 GHz grade (release 1.1) is deferred. The top does not meet 952 ps yet, and its
   period goal stands in `signoff/pending` for both designs. Two attempts are recorded with
   their changes as patches in `runs/` (`runs/pgdir_top_grade_1.rst`,
   `runs/pgdir_top_grade_2.rst`), with a study of the top's grid at the new clock
   (`runs/pgdir_top_grid_1.rst`).
 
-Release 1.0: both levels of the base design sign off, and the changed design, the base with
-the late victim-rule change, passes the release runs at both levels. The release is the RTL,
-flow and sign-off configuration of commit 5e8b5e7; the commits after it up to 55fc8f0 add
-records only, and later ones belong to the deferred release 1.1 and to the mend of the ring
-stop. The release notes are in
-`doc/release_notes.rst`.
-
-* Base slice: `SIGNOFF PASS pgdir_slice: 29 passed` (run `slice_signoff_10`, recorded in
-  `runs/signoff.csv`), on the layout of `slice_signoff_8`. That layout was built by
-  `make signoff` from a clean checkout of commit 96697bd with an empty build folder, which
-  repeated the layout of `slice_signoff_6` byte for byte in its hand-off views
-  (`runs/make_signoff_1.rst`).
-* Changed slice, the late victim-rule change made as an ECO on that routed slice:
-  `SIGNOFF PASS pgdir_slice-eco: 30 passed` (run `slice_eco_5`, on the layout of
-  `slice_eco_3`, recorded; the ECO is described in `runs/slice_eco.rst`), and the release run
-  `signoff run --release`, `SIGNOFF PASS pgdir_slice-eco: 31 passed` (run
-  `slice_eco_release_2`).
-* Top: `SIGNOFF PASS pgdir_top: 30 passed` (run `top_signoff_15`, recorded), the first sign-off
-  of the base design at both levels, at commit 5e8b5e7. It is the build of route pass 9 (`top_route_9`) with the
-  routed top's ECO of `top_repair_20`: grid stacks removed, one line end moved, repeaters on
-  five long nets routed again by the new slew stage, and threshold-voltage swaps with the clock
-  walk (`runs/pgdir_top_route_9.rst`, `runs/pgdir_top_slew_eco.rst`). Setup is +1.3 ps at SS
-  and hold +1.2 ps at FF in both modes; the worst slew is 313.9 ps at SS against 320 ps.
-  The netlist comparisons pass since the slices' stitched scan inputs are held in
-  functional mode (`runs/pgdir_top_logic_checks.rst`). `signoff/pending` is empty.
-* Changed top (`pgdir_top-eco`, the same routed top with the changed slice's views): the
-  release run `SIGNOFF PASS pgdir_top-eco: 31 passed` (run `top_eco_release_3`). Two release
-  runs before it failed and are recorded in `runs/runs.csv`: `top_eco_release_1` on rtl,
-  because the build folder's copy of the changed RTL was older than the ingress change of
-  commit c0a4986 (the changed top had been built with `make -o` on the changed slice's
-  files, and the pending row of that check had hidden the same failure in
-  `top_eco_signoff_10`, 1,734 registers differing); `top_eco_release_2` on levels and power,
-  since it ran beside the changed slice's release run, which had emptied the slice's report
-  folder.
-* Flat timing of both levels (`scripts/flat_timing.sh`) passes in both modes at SS and FF for
-  every instance of both designs: no negative slack (+1.3 ps inside the top at SS), and the
-  boundary clock within 30 ps at all four slices (+0.0 to +12.5 ps at SS). The scan shift
-  simulation passes on the final netlists of both designs (48 segments each).
-* `make signoff` from a clean checkout with an empty build folder built both designs at both
-  levels and ended `14 passed, 0 failed` in 4 h 18 min (`runs/make_signoff_2.rst`). All four
-  whole runs signed off, and their figures equal the recorded ones. The detailed route, the
-  slew stage, the swaps and the top's hand-off views came out byte for byte as in the build
-  that the figures above come from. It started from commit b71e3b9; the repair-stage fix
-  ffa6359 and the configurations of 5e8b5e7 reached the checkout before the steps that read
-  them.
+Release 1.0, the RTL, flow and sign-off configuration of commit 5e8b5e7, signed off both levels
+of the base design (`SIGNOFF PASS pgdir_slice: 29 passed`, run `slice_signoff_10`;
+`SIGNOFF PASS pgdir_top: 30 passed`, run `top_signoff_15`) and passed the release runs of the
+changed design (`slice_eco_release_2`, `top_eco_release_3`) under its own limits. A clean
+checkout's `make signoff` repeated it (`runs/make_signoff_2.rst`). The release notes,
+`doc/release_notes.rst`, give both releases with their runs.
 
 The RTL is frozen at commit f3e2b7e (see the specification's RTL freeze section). An RTL
-change after it names the report, review finding or failing test that calls for it; one
-has: the ingress's format check, held beside its input register since commit c0a4986 for
-the setup miss of `top_signoff_10`.
+change after it names the report, review finding or failing test that calls for it; two
+have: the ingress's format check, held beside its input register since commit c0a4986 for
+the setup miss of `top_signoff_10`, and the ring stop's reset handshake (commits aaabb15 and
+158bce2), for the stray frames and the endless phase round that the ring stop bench shows on
+release 1.0.
 
 ## Targets and results
 
@@ -99,41 +64,41 @@ Every figure names the run that made it. Runs are listed in `runs/runs.csv`, wit
 of each run that decided something in `runs/*.rst`. Sign-off figures are those recorded in
 `runs/signoff.csv`. Timing before the clock tree uses ideal clocks and is an estimate, and
 every figure that rests on the fakeram and fakeregfile typical-only views is an estimate.
-The slice figures come from the clean build at commit 96697bd and the top figures from the
-build made by `make top-gds top-views top-eco`, which `make signoff` from a clean checkout
-repeated (`runs/make_signoff_2.rst`): the RTL and flow of commit 46c9f62 through
-the detailed route (run `top_route_9`), and the ECO stage on the routed top of commit ffa6359
-(run `top_repair_20`), which the top's RTL and flow files still match.
+The slice figures come from the clean build at commit 96697bd. The top figures come from the
+build of release 1.0.1 made by `make top-synth top-gds top-views top-eco`: the
+base netlist (`rtl/` without `eco/ring_reset.patch`) through the detailed route and the ECOs of
+release 1.0, which it repeated stage for stage (runs `top_route_9` and `top_repair_20`), and
+then the ring stop's reset ECO (run `top_ring_eco_1`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_15` (bench `workload`) |
-| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_15` |
-| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_15` (bench `idle_latency`) |
+| Sustained lookups, rotating interleave | at least 1,995 per 1,000 cycles | 2,000 | `top_signoff_17` (bench `workload`) |
+| Lookups with uniform random pages (information) | none | 1,493 per 1,000 cycles | `top_signoff_17` |
+| Idle lookup latency, pin to pin | at most 11 cycles | 11 | `top_signoff_17` (bench `idle_latency`) |
 | Slice cells (estimate 24,000; ceiling 48,000) | ways 6 to 8 nearest the estimate | 8,798 at 8 ways | `slice_signoff_8` |
-| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,211 | `top_signoff_15` |
+| Top cells from synthesis | at most 1.5 times the ceiling of 32,000 | 38,408 (38,211 in release 1.0, `top_signoff_15`) | `top_signoff_17` |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +131.5 ps | `slice_signoff_8` |
 | Slice hold slack, SS and FF | at least 0 | +7.4 ps at FF | `slice_signoff_8` |
 | Changed slice setup and hold | at least 0 | +133.9 ps; +4.9 ps at FF | `slice_eco_3` |
 | Slice setup and hold at 952 ps (release 1.1) | at least 0 | +131.5 ps and +7.4 ps at FF; changed slice +94.9 ps and +4.9 ps at FF | `slice_signoff_11`, `slice_eco_6` |
-| SLVT share of each level (level check) | at most 32% | slice 0.0% (`scripts/check_levels.tcl` on the slice of `slice_build_952`); the top's share was not measured on this build | `slice_build_952` |
-| Top setup slack, SS, func | at least 0 | +1.3 ps (-61.7 ps extracted before the routed top's threshold-voltage ECO, -14.2 ps before its clock walk) | `top_signoff_15`, `top_repair_20` |
-| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+1.2 ps at FF) | `top_signoff_15` |
-| Top static IR drop | at most 1.5% | 1.37% (VSS; VDD 1.11%) | `top_signoff_15` |
-| Top slew | at most 320 ps | none over; worst 313.9 ps at SS, 282.0 ps at TT and 291.4 ps at FF, after the slew stage's six repeaters (452.9 ps at SS before them, `top_signoff_13`) | `top_signoff_15` |
-| Top router violations, DRC, LVS | clean | clean (DRC in the 125 windows checked), after the ECO removed the 12 grid stacks at the router's markers, moved one line end and routed the slew stage's nets again with no marker | `top_signoff_15` |
-| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 370.5 ps against the slices' 371.5 ps before routing (aimed 15 ps ahead); in flat timing +0.1 to +7.9 ps from the slices' registers and +4.8 to +12.5 ps from the slice pins | `top_clock_11`, `scripts/flat_timing.sh` on `top_repair_20` |
-| Flat timing across both levels | no negative slack | met in both modes at SS and FF, both designs; worst setup +1.3 ps inside the top | `scripts/flat_timing.sh` on `top_repair_20` |
-| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_repair_20` |
+| SLVT share of each level (level check) | at most 32% | slice 0.0%, top 8.7% (`scripts/check_levels.tcl` on the slice of `slice_build_952` and the top of `top_ring_eco_1`) | `slice_build_952`, `top_ring_eco_1` |
+| Top setup slack, SS, func | at least 0 | +1.3 ps (-61.7 ps extracted before the routed top's threshold-voltage ECO, -14.2 ps before its clock walk) | `top_signoff_17`, `top_repair_20` |
+| Top hold slack, func and shift, SS and FF | at least 0 | met at every corner in both modes (+1.2 ps at FF) | `top_signoff_17` |
+| Top static IR drop | at most 1.5% | 1.37% (VSS; VDD 1.11%) | `top_signoff_17` |
+| Top slew | at most 320 ps | none over; worst 313.9 ps at SS, 282.0 ps at TT and 291.4 ps at FF, after the slew stage's six repeaters (452.9 ps at SS before them, `top_signoff_13`) | `top_signoff_17` |
+| Top router violations, DRC, LVS | clean | clean (DRC in the 125 windows checked), after the ECO removed the 12 grid stacks at the router's markers, moved one line end and routed the slew stage's nets again with no marker | `top_signoff_17` |
+| Top register clock latency at SS | balanced to the slices' registers within 30 ps | 370.5 ps against the slices' 371.5 ps before routing (aimed 15 ps ahead); in flat timing +0.1 to +7.9 ps from the slices' registers and +4.8 to +12.5 ps from the slice pins | `top_clock_11`, `scripts/flat_timing.sh` on `top_ring_eco_1` |
+| Flat timing across both levels | no negative slack | met in both modes at SS and FF, both designs; worst setup +1.3 ps inside the top | `scripts/flat_timing.sh` on `top_ring_eco_1` |
+| Scan shift through every chain segment | no lost or flipped bit | 40 top segments and 8 slice chains pass, base and changed | `scripts/scan_shift.sh` on `top_ring_eco_1` |
 | Slice static IR drop | at most 0.5% | 0.274% | `slice_signoff_8` |
 | Slice clock-pin slew at TT | at most 60 ps | 39.4 ps | `slice_signoff_8` |
-| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 408.1 ps on clk and 446.4 ps on ring_clk (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_15` |
-| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_15` |
+| Register clock latency at SS, both levels (aim) | at most 350 ps | slice 219.3 ps; top 408.1 ps on clk and 446.8 ps on ring_clk (446.4 ps in release 1.0) (the sign-off's mean clock arrival at the registers) | `slice_signoff_8`, `top_signoff_17` |
+| Top die area | at most 60,370 um2 | 59,925.7 um2 | `top_signoff_17` |
 | Slice DRC and LVS | clean | clean | `slice_signoff_8` |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | CI `mutants_slice` |
-| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `top_signoff_15`, CI `mutants_top` |
+| Top mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `top_signoff_17`, CI `mutants_top` |
 | Slice coverage | 90% of lines and branches | 100% and 99.3% | CI `coverage_slice` |
-| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_15`, CI `coverage_top` |
+| Top coverage | 90% of lines and branches | 99.8% and 99.1% | `top_signoff_17`, CI `coverage_top` |
 
 ## Test command
 
@@ -159,6 +124,7 @@ Other targets:
 | `make top-eco` | the top's layout with the changed slice: its GDS and timing views |
 | `make handoff HANDOFF_RUNS="base_slice=RUN ..."` | hand-off folders in `build/handoff` and `handoff/MANIFEST`; `make handoff-views` also renews the text views in `handoff/` |
 | `make signoff` | both levels and both designs from a clean checkout, `signoff run --record` on each, the scan shift simulation, flat timing and the level checks (2 h 37 min in `runs/make_signoff_1.rst`, outside CI) |
+| `make top-final-image` | pictures of the final top in `runs/`: the die, and the west end with the ring stop's reset ECO highlighted |
 | `make model` | the Murphi models of the protocol, the pipeline and the ring stop's resets |
 
 `scripts/scan_shift.sh` shifts a pattern through every scan chain of both levels' final
@@ -198,13 +164,12 @@ where it lies (`$FLOW_HOME/platforms/asap7`):
 ## Open items
 
 `signoff/pending` holds only the top's period goal of the 1.05 GHz grade, in both designs.
-What remains besides are the top's sign-off of the ring stop's mend, thin margins, aims and
-weaknesses that no check fails on.
+What remains besides are thin margins, aims and weaknesses that no check fails on.
 
-* The ring stop's reset ECO on the routed top (`flow/pgdir_top/ring_eco.tcl`) has been run up
-  to its placement only, on the placed top, and its route commands were tried on the routed
-  slice. The stage on the routed top, the final top with it and the top's whole runs, flat
-  timing and scan shift on it are not run (`runs/ring_stop_reset.rst`).
+* The top's workload power at TT reads 187.9 mW (`top_signoff_17`) against release 1.0's
+  184.7 mW (`top_signoff_15`), and its synthesized netlist has 38,408 cells against 38,211,
+  for a mend of a few gates in the ring stop. Neither difference has been traced; the layout's
+  cell area grew by 0.85 um2 (6,530.8 against 6,529.9 um2).
 * With both clocks at one rate, a ring reset asserted a few cycles before a core reset's
   release can let one byte of a request frame onto the core-side chain, which the register
   nodes drop (RS-2 in `doc/design_review.rst`); no test covers it.
@@ -227,7 +192,9 @@ weaknesses that no check fails on.
   the west pins, which a listed wire edit clears (`flow/pgdir_top/wire_edits.txt`); the list
   fits that route only, and a new route stops the stage until the list is written again.
   Route passes 7, 9 and 10 all left their signal-to-signal violations in the strip beside the
-  first VSS strap near the west pins, whose cause has not been fixed.
+  first VSS strap near the west pins, whose cause has not been fixed. The ring stop's reset
+  ECO stands at the same west end: its bounded route ended clean in four iterations
+  (148, 16, 18 and 0 violations), but went over nearby nets as well as its own 18.
 * The top's static drop is 1.37% of the 1.5% limit (VSS, at a clock buffer beside the replay
   arrays; 1.30% before the slew stage's repeaters and the ECO's new swaps); any change to the
   grid or the cells there must be checked against it.
